@@ -1,0 +1,329 @@
+Interface and behaviour
+=======================
+
+The receiver takes eight complex sub-bands on a 32-bit sample bus, despreads up to 64 users and sends one 32-bit report per despread symbol on a 16-bit output port. A host controls it over APB. This document fixes every port, register and record field, and the outcome wherever two requests can meet on one address or resource. The arithmetic of the despreader is given in full, since the testbench checks the symbol reports bit for bit.
+
+Top-level ports
+---------------
+
+All ports are on pads. The pad order is in the pad order table of the plan.
+
+========================  =====  =======  ====================================================
+Port                      Dir    Clock    Function
+========================  =====  =======  ====================================================
+``smp_clk``               in     --       forwarded sample clock, 51.2 MHz
+``smp_frame``             in     smp_clk  high on the beat that carries sub-bands 0 and 1
+``smp_data[31:0]``        in     smp_clk  one beat: two complex samples (see below)
+``sym_clk``               out    --       forwarded output clock, ``clk`` divided by two
+``sym_valid``             out    sym_clk  high on both beats of a report
+``sym_data[15:0]``        out    sym_clk  report bits 31:16, then bits 15:0
+``pclk``                  in     --       APB clock, 25 MHz
+``presetn``               in     async    APB reset, active low
+``psel``, ``penable``     in     pclk     APB
+``pwrite``                in     pclk     APB
+``paddr[11:2]``           in     pclk     APB word address
+``pwdata[31:0]``          in     pclk     APB
+``prdata[31:0]``          out    pclk     APB
+``pready``, ``pslverr``   out    pclk     APB
+``irq``                   out    pclk     interrupt, active high, level
+``clk``                   in     --       core clock, 102.4 MHz (25 MHz in shift mode)
+``rst_n``                 in     async    core reset, active low
+``test_mode``             in     static   selects ``clk`` for every flop and the test resets
+``scan_en``               in     static   scan shift enable
+========================  =====  =======  ====================================================
+
+In test mode the eight scan chains use ``smp_data[7:0]`` as scan inputs and ``sym_data[7:0]`` as scan outputs.
+
+Sample input
+~~~~~~~~~~~~
+
+One beat carries sub-bands ``2p`` and ``2p+1`` of one sample time, where ``p`` is the pair index 0 to 3. Four beats make one sample time of all eight sub-bands, so each sub-band gets 12.8 Msps.
+
+==============  ======================
+Bits            Content
+==============  ======================
+7:0             I of sub-band ``2p``
+15:8            Q of sub-band ``2p``
+23:16           I of sub-band ``2p+1``
+31:24           Q of sub-band ``2p+1``
+==============  ======================
+
+Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS`` and sets the pair count to 0 at that beat.
+
+Every beat is written, as a ring word, to the sample rings of all eight lanes and to the preamble history. The word address is ``{T[7:0], p[1:0]}``, where ``T`` is the sample time index. ``T`` increments when the pair count goes from 3 to 0 and starts at 0 after reset.
+
+Symbol output
+~~~~~~~~~~~~~
+
+Each report is sent as two beats on consecutive rising edges of ``sym_clk``, bits 31:16 first, with ``sym_valid`` high on both. ``sym_valid`` is low between reports. The port has no back-pressure. Data and ``sym_valid`` change on the rising edge of the forwarded ``sym_clk`` and are to be sampled by the board on the next rising edge.
+
+=======  ==========================================================================
+Bits     Symbol report field
+=======  ==========================================================================
+31:26    slot
+25:16    soft I: prompt I sum shifted right by 8 (arithmetic)
+15:6     soft Q: prompt Q sum shifted right by 8
+5        partial: the symbol began before a handoff, so its sums are incomplete
+4        carrier lock: ``|PI| > 2 |PQ|``
+3        code lock: ``env(P) > env(E)`` and ``env(P) > env(L)``
+2:0      symbol count, bits 2:0, of this symbol
+=======  ==========================================================================
+
+``env(x) = |xI| + |xQ|``. ``E`` and ``L`` are the taps half a chip early and half a chip late.
+
+The output stage can send one report every two ``sym_clk`` cycles, 25.6 M reports/s. 64 users at the shortest symbol (64 chips at up to one chip per sample, so at least 64 samples) make at most 12.8 M reports/s, so the port is at most half loaded. Reports wait in the 256-entry symbol queue. A report that finds the queue full is dropped and counted in ``QUEUE_DROPS``.
+
+APB
+~~~
+
+APB3 with ``pready`` and ``pslverr``. Every access to a register in the core (``clk``) domain crosses by a request and acknowledge handshake and takes about eight ``pclk`` cycles. ``ID`` and ``SCRATCH`` live in the ``pclk`` domain and answer in one wait state.
+
+While the core is in reset (as seen through its synchronizer in the ``pclk`` domain), an access to a core register completes in the next cycle with ``pslverr`` and has no effect. An access that is open when the core enters reset completes the same way. The core acts on a request only after it has seen the request line low following its own reset.
+
+A ``presetn`` reset alone clears the APB slave and ``SCRATCH``. An access that is open at that moment gets no response. Its write may or may not have taken effect in the core; the order is free.
+
+Clocks and resets
+-----------------
+
+=============  =====================  ================================================
+Clock          Period                 Contents
+=============  =====================  ================================================
+``clk``        9.765625 ns            core, partitions
+``smp_clk``    19.53125 ns            input registers, FIFO write side
+``sym_clk``    19.53125 ns            symbol queue read side, output stage
+``pclk``       40 ns                  APB slave, ``ID``, ``SCRATCH``
+=============  =====================  ================================================
+
+``smp_clk`` and ``pclk`` are asynchronous to ``clk``. ``sym_clk`` is ``clk`` divided by two in the clock wrapper. ``rst_n`` resets the ``clk``, ``smp_clk`` and ``sym_clk`` domains, each through its own synchronizer, and ``presetn`` the ``pclk`` domain. Assertion is asynchronous and release is synchronous.
+
+Reset of one domain alone:
+
+* ``rst_n`` alone: the slot map returns to all free, counters and core registers to their reset values, the partitions restart their block count, the FIFO and the symbol queue empty. The APB slave keeps running and answers core accesses with ``pslverr`` until the core is out of reset.
+* ``presetn`` alone: as above under APB. Core state is kept.
+* The sample FIFO takes no beat while either side is in reset. The write side waits until it sees the read side out of reset through a synchronizer.
+
+In test mode every domain's reset comes straight from the ``rst_n`` pad, so a value shifted through a synchronizer never resets a domain in the middle of a shift.
+
+Slots
+-----
+
+There are 64 slots. Slot ``k`` is record ``k % 8`` of global lane ``k / 8``. Global lane ``g`` is lane ``g % 2`` of partition ``g / 2``, so the slot number is ``{partition[1:0], lane, record[2:0]}``.
+
+Each slot is free, staged or live in the slot map. The first-free search takes the lowest-numbered free slot, looked up every cycle from the map as it will be after this cycle's changes, so requests in consecutive cycles get different slots.
+
+==========================  ==============  =========================================
+Event                       State change    Source
+==========================  ==============  =========================================
+arrival claim               free to live    detector report
+reserve                     free to staged  APB ``CMD`` reserve
+activate                    staged to live  APB ``CMD`` activate
+handoff                     staged to live  boundary report with a link to the slot
+release                     live to free    boundary report with a null link
+free                        any to free     APB ``CMD`` free
+==========================  ==============  =========================================
+
+When requests meet:
+
+* Arrival claim and reserve in the same cycle: the arrival gets the first free slot and the reserve the next one. With one free slot left, the arrival gets it and the reserve returns "none".
+* An arrival with no free slot is dropped and counted in ``ARRIVAL_DROPS``.
+* A handoff whose link names a slot that is not staged frees the old slot, does nothing else and counts in ``LINK_ERRORS``.
+* A release or handoff and a claim in the same cycle: the claim is taken from the map before the release, so a slot freed in this cycle is claimed at the earliest in the next.
+* ``free`` on a live slot stops it at its next block: the lane serves a block only if the slot is live at the block's start.
+
+Records
+-------
+
+Each lane's context bank is a single-port 64x64 memory that holds eight records of eight 64-bit words. Word ``w`` of record ``r`` is at address ``{r, w}``. Each word has one writer.
+
+=====  ============  ==============================================================
+Word   Writer        Content
+=====  ============  ==============================================================
+0      arrival,      header: [2:0] sub-band, [10:3] start time index, [15:11] code
+       host          phase, [18:16] carrier octant, [24:19] code index, [27:25]
+                     spreading select, [63:28] zero
+1      loop filter   [31:0] carrier rate, [63:32] carrier integrator (both signed)
+2      loop filter   [24:0] code rate, [31:25] zero, [63:32] code integrator (signed)
+3      lane          [31:0] carrier phase, [39:32] time index, [40] sums valid,
+                     [41] partial, [55:48] symbol count, others zero
+4      lane          [9:0] G1, [19:10] G2, [29:20] chip count, [53:30] code
+                     fraction, [54] previous chip, others zero
+5..7   lane          correlator sums: over ``{w7, w6, w5}``, tap ``k`` has I at bits
+                     ``36k + 17 : 36k`` and Q at ``36k + 35 : 36k + 18`` (18 bits each)
+=====  ============  ==============================================================
+
+The spreading factor is ``SF = 64 << sel`` chips, with ``sel`` from 0 to 4 (5 to 7 act as 4). The host writes words of free or staged slots only. A record write to a live slot completes with ``pslverr``. The one change a host can make to a live record is the header rewrite, a boundary request.
+
+Block schedule
+--------------
+
+Each partition counts core cycles 0 to 511 from its reset, a frame of eight 64-cycle blocks. In block ``b`` (cycles ``64b`` to ``64b + 63``) each lane serves record ``b``. The context bank port is used as follows, with ``c`` the cycle within the block:
+
+=====================  ==================================================================
+Cycles                 Owner
+=====================  ==================================================================
+``c % 4 == 0``,        lane: fetch words 0 to 7 of record ``b + 1`` at ``c`` = 0, 4 ... 28,
+``c`` < 32             into the fetch buffer
+``c % 4 == 0``,        lane: write-back of the changed words of record ``b - 1`` at
+``c`` >= 32            ``c`` = 32, 36 ... 60, in the order 3, 4, 5, 6, 7, then 0
+``c % 4 != 0``         external port, by priority: arrival header, handoff word, loop
+                       filter, host
+=====================  ==================================================================
+
+A record is written back only if it was served in its block. Words 5 to 7 are written only as far as ``TAPS`` needs them (5 and 6 at three taps), and word 0 only when a header rewrite was applied. A record that is released or handed over is not written back.
+
+At the start of block ``b`` the lane serves record ``b`` only if all of these hold:
+
+* the slot is live at that cycle;
+* no arrival header, handoff word or activation for the record arrived at the partition since the start of its fetch (cycle 0 of block ``b - 1``), nor is one still queued;
+* its lag ``(W - t) mod 256`` is at least 64, where ``t`` is the record's time index and ``W`` is the time index of the last ring word that the partition wrote.
+
+Otherwise it is held: nothing is read from the ring, no state changes and nothing is written back. A held new record is served in a later frame. The lag rule keeps every sample that a block reads written and not yet overwritten: a block reads 64 sample times while 8 arrive, and the ring keeps 256. A user's lag then stays fixed from frame to frame, between 64 and 255 sample times.
+
+The lane keeps, per record, a fresh flag, set by an arrival header or an activation and cleared when the record is first served. A fresh record is initialised from its header when served, as below. The loop filter then writes its rate words, so they hold valid values by its next fetch.
+
+Despreading
+-----------
+
+The lane processes one sample per cycle. For a served block of record ``r`` with sub-band ``s``, time index ``t`` and ``TAPS`` taps, the lane runs the steps below for ``i`` = 0 to 63 on the sample of sub-band ``s`` at time ``(t + i) mod 256``. All arithmetic is two's complement with the stated widths, and ``>>>`` is an arithmetic shift.
+
+Initial state of a fresh record, from its header: carrier phase ``octant << 29``, time index from the header, G1 = ``10'h3FF``, G2 = ``{code index, 4'b1111}``, chip count 0, code fraction 0, previous chip 0, symbol count 0, sums 0, partial 0. For that first block the lane uses carrier rate 0 and code rate ``CODE_NOMINAL`` = ``24'hF00000``, and both integrators are taken as 0. Otherwise the state comes from words 1 to 4, and the sums from words 5 to 7 if ``sums valid`` is set, else 0.
+
+1. Carrier mix. With ``k`` the carrier phase bits 31:27, ``mI = (I COS[k] + Q SIN[k]) >>> 8`` and ``mQ = (Q COS[k] - I SIN[k]) >>> 8``, both 8 bits. ``COS[k]`` and ``SIN[k]`` are ``round(127 cos(2 pi k / 32))`` and ``round(127 sin(2 pi k / 32))``.
+2. Chips. The current chip is ``G1[9] ^ G2[9]``, the next ``G1[8] ^ G2[8]``, the previous one is held in the state, and ``h`` is code fraction bit 23. Tap ``j`` sits ``d = (TAPS - 1) / 2 - j`` half chips early and uses: at ``d = 0`` the current chip; ``d = 1``, ``h ? next : current``; ``d = 2``, the next chip; ``d = -1``, ``h ? current : previous``; ``d = -2``, the previous chip. A chip of 0 counts as +1 and 1 as -1.
+3. Correlate. Each tap adds ``+mI`` or ``-mI`` to its 18-bit I sum and ``+mQ`` or ``-mQ`` to its Q sum, by its chip.
+4. Carrier NCO. The carrier phase adds the carrier rate, modulo ``2^32``.
+5. Code NCO. ``{carry, fraction} = fraction + rate`` over 25 bits. On a carry: previous chip takes the current chip, G1 shifts to ``{G1[8:0], G1[2] ^ G1[9]}``, G2 to ``{G2[8:0], G2[1] ^ G2[2] ^ G2[5] ^ G2[7] ^ G2[8] ^ G2[9]}``, and the chip count increments.
+6. Symbol end. When the chip count reaches ``SF``, the lane dumps the sums of this sample included, clears them, sets the chip count to 0, G1 to ``10'h3FF`` and G2 to ``{code index, 4'b1111}``, and increments the symbol count after the report takes its value. The report's partial bit is the state's, which is then cleared.
+
+After the block the time index adds 64. The code rate never exceeds ``2^24``, one chip per sample, so a block holds at most one symbol end.
+
+Loop filter
+~~~~~~~~~~~
+
+The partition's loop filter takes each dump, and each first serve of a fresh record, in order of arrival, and writes words 1 and 2 of that record through the external port. For a fresh record it writes carrier rate 0, code rate ``CODE_NOMINAL`` and both integrators 0. For a dump, with ``P``, ``E`` and ``L`` the prompt, early and late sums and ``IC``, ``ID`` the integrators that the lane used:
+
+* ``ec = PI >= 0 ? PQ : -PQ`` (19 bits)
+* ``IC' = IC + (ec << 2)``, and carrier rate ``IC' + (ec << 6)``, both modulo ``2^32``
+* ``ed = env(E) - env(L)`` (20 bits)
+* ``ID' = ID + ed``, modulo ``2^32``
+* code rate ``CODE_NOMINAL + (ID' >>> 4) + 4 ed``, limited to ``2^23`` to ``2^24``
+
+Its writes reach the bank within one block, well before the record's next fetch seven blocks later.
+
+Boundary requests, handoff and release
+--------------------------------------
+
+A boundary request names a live slot and is held in the partition until the end of that record's next block, served or held, when the lane applies it. A request to a slot that is not live at that point is dropped. A later request for the same record replaces an earlier one that has not yet been applied.
+
+* Reload with a link: the old slot's state (words 3 and 4 after the block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat, and its lag stays in the window. Its first report has the partial bit set.
+* Reload with a null link: the old slot is released.
+* Header rewrite: the lane writes the new word 0 with the record's write-back. The new sub-band, code index and spreading select take effect from the record's next block. Each lane holds one pending rewrite, and a newer one replaces it.
+
+Arrivals
+--------
+
+The detector looks for a 32-chip preamble, ``PREAMBLE = 32'h52E6B438`` with chip ``n`` in bit ``n``, sent at one chip per sample and repeated four times (128 samples). It keeps the last 64 sample times of all sub-bands in the history memory and reads one word per cycle. A pass takes 32 cycles and tests one sub-band pair ``q`` and one phase group ``g`` (phases ``8g`` to ``8g + 7``) over the window of 32 sample times starting at ``tau0 = W - 40``, where ``W`` is the write time index at the pass's start. For phase ``phi`` and each sub-band of the pair::
+
+    C(phi) = sum over n = 0..31 of x(tau0 + n) * chip((n + phi) mod 32)
+
+Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``) and holds that sub-band off for ``HOLDOFF`` sample times. A pass yields at most two reports, in consecutive cycles, the lower sub-band first.
+
+The carrier octant ``o`` of ``(I, Q)``: with ``I > 0, Q >= 0``: ``Q < I ? 0 : 1``; with ``I <= 0, Q > 0``: ``-I < Q ? 2 : 3``; with ``I < 0, Q <= 0``: ``-Q < -I ? 4 : 5``; with ``I >= 0, Q < 0``: ``I < -Q ? 6 : 7``; and 0 for ``I = Q = 0``.
+
+A window that lies inside the preamble is tested for every phase within 64 sample times, so a preamble is reported at most 108 sample times (8.4 us) after it begins. The header written into the claimed slot is the report with the code index set to the slot number and the spreading select from ``CTRL``.
+
+An arrival's header reaches its bank within six core cycles of the report: claim and the top's boundary register in cycle 1, the partition's input register in cycle 2, and the bank write at the next external cycle, 3 or 4. A second report in the next cycle for the same bank lands at 4 or 5, since arrivals outrank every other external writer.
+
+APB registers
+-------------
+
+Addresses are byte offsets. Reserved bits read 0. "Core" registers answer through the handshake and fail with ``pslverr`` while the core is in reset.
+
+=======  ==================  ====  ======  ===========================================================
+Offset   Name                Side  Access  Fields
+=======  ==================  ====  ======  ===========================================================
+0x000    ``ID``              pclk  RO      ``32'h44415231``
+0x004    ``SCRATCH``         pclk  RW      any value, reset 0
+0x008    ``CTRL``            core  RW      [0] detector enable, [3:1] spreading select for arrivals,
+                                           [8] arrival interrupt enable, [9] drop interrupt enable;
+                                           reset 0
+0x00C    ``STATUS``          core  RO      [6:0] free slots, [14:8] live slots
+0x010    ``THRESHOLD``       core  RW      [13:0] detection threshold, reset ``14'h3FFF``
+0x014    ``HOLDOFF``         core  RW      [9:0] sample times, reset 256
+0x018    ``CMD``             core  WO      [2:0] command, [13:8] slot, [22:16] link, see below
+0x01C    ``RESULT``          core  RO      [6] valid, [5:0] slot: result of the last reserve
+0x020    ``REC_ADDR``        core  RW      [5:0] slot, [10:8] word
+0x024    ``REC_LO``          core  RW      data bits 31:0 of a record access
+0x028    ``REC_HI``          core  RW      data bits 63:32 of a record access
+0x02C    ``REC_CTRL``        core  WO      [0] 1: write ``REC_HI:REC_LO`` to the record word, 0: read it
+                                           into ``REC_HI:REC_LO``
+0x030    ``DIR_ADDR``        core  RW      [5:0] slot; a write loads ``DIR_LO`` and ``DIR_HI``
+0x034    ``DIR_LO``          core  RO      directory entry bits 31:0
+0x038    ``DIR_HI``          core  RO      directory entry bits 63:32
+0x040    ``ARRIVALS``        core  RO      arrivals claimed, 16 bits, wraps
+0x044    ``ARRIVAL_DROPS``   core  RO      arrivals dropped, 16 bits, saturates
+0x048    ``QUEUE_DROPS``     core  RO      reports dropped, 16 bits, saturates
+0x04C    ``FRAME_SLIPS``     core  RO      16 bits, saturates
+0x050    ``LINK_ERRORS``     core  RO      16 bits, saturates
+0x054    ``IRQ_STATUS``      core  RW1C    [0] arrival, [1] drop (arrival or queue)
+0x060    ``SLOT_MAP0..3``    core  RO      16 slots each, 2 bits a slot (0 free, 1 staged, 2 live)
+=======  ==================  ====  ======  ===========================================================
+
+``irq`` is ``(IRQ_STATUS & CTRL[9:8]) != 0``, brought into the ``pclk`` domain by a synchronizer. An access to an unlisted address completes with ``pslverr``.
+
+``CMD`` commands:
+
+====  ==============  =====================================================================
+Code  Command         Effect
+====  ==============  =====================================================================
+0     reserve         a free slot becomes staged; ``RESULT`` holds it, or valid clear if none
+1     activate        staged slot becomes live and fresh, initialised from its header;
+                      ``pslverr`` if the slot is not staged
+2     free            slot becomes free
+3     reload          boundary request: reload through link ``[22:16]`` (bit 22 valid, [21:16]
+                      slot); a clear bit 22 is the null link; ``pslverr`` if the slot is not live
+4     rewrite         boundary request: header rewrite with ``REC_HI:REC_LO``; ``pslverr`` if the
+                      slot is not live
+====  ==============  =====================================================================
+
+A record write to word 0 also writes the directory entry. The directory entry holds the last header written to the slot (bits 27:0), by an arrival or the host, and its bits 63:62 read the slot's current state from the map. The directory is single-port: a host read that meets an arrival's write waits one cycle.
+
+Partition ports
+---------------
+
+All partition ports are on ``clk``, registered on both sides of the boundary. The partition does not know its own position: record slots on its ports are local, ``{lane, record[2:0]}``, and the top adds the partition number.
+
+=====================  ====  ===================================================================
+Port                   Dir   Function
+=====================  ====  ===================================================================
+``clk``, ``rst_n``     in    clock and synchronized reset
+``bc_valid``           in    ring word write
+``bc_addr[9:0]``       in    ``{T[7:0], pair}``
+``bc_data[31:0]``      in    ring word
+``lane_en[1:0]``       in    lane clock enables, one cycle ahead of need
+``rec_live[15:0]``     in    live bit of each local slot
+``rec_wr_valid``       in    record write or activation
+``rec_wr_kind[1:0]``   in    0 arrival header, 1 handoff word, 2 host write, 3 activation
+``rec_wr_slot[3:0]``   in    local slot
+``rec_wr_word[2:0]``   in    word
+``rec_wr_data[63:0]``  in    data
+``rec_rd_valid``       in    host read of ``rec_wr_slot``, ``rec_wr_word``
+``rec_req_valid``      in    boundary request
+``rec_req_kind``       in    0 reload (link in ``rec_req_link``), 1 header rewrite (``rec_wr_data``)
+``rec_req_link[6:0]``  in    [6] valid, [5:0] global slot
+``rec_host_done``      out   host write or read done, one cycle
+``rec_rd_data[63:0]``  out   host read data, with ``rec_host_done``
+``rec_rep_valid``      out   boundary report, one a cycle, lane 0 first
+``rec_rep_slot[3:0]``  out   local slot released or handed over
+``rec_rep_link[6:0]``  out   link as requested; [6] clear for a release
+``rec_rep_state``      out   ``[127:0]``: words 4 and 3 handed over
+``pq_valid``           out   symbol report
+``pq_data[31:0]``      out   report, slot bits 31:30 zero
+``pq_ready``           in    report taken
+``test_mode``          in    test mode
+``scan_en``            in    scan shift enable
+``scan_in[1:0]``       in    scan inputs
+``scan_out[1:0]``      out   scan outputs, tied low until the chains are stitched
+=====================  ====  ===================================================================
+
+The top sends a host write or read only when the previous one is done. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
