@@ -1,0 +1,121 @@
+Maardu-DAR on IHP SG13G2
+========================
+
+Maardu-DAR is the return-link demand-access receiver of a relay-satellite ground station. An external front end digitizes the band into eight complex sub-bands of 12.8 Msps and sends them time-multiplexed on a 32-bit bus. The chip despreads up to 64 users at once and sends one report per symbol. The sky130 part ships today. This design is its second source on IHP SG13G2, and it drops into the same board with only the core supply changed.
+
+The core clock is 102.4 MHz, so the chip sees exactly one complex sample per core cycle and each sub-band gets one sample every eight cycles. Ports, registers and the arithmetic are specified in the interface document (Interface and behaviour). This document covers structure, clocking, floorplan, budgets and power.
+
+Levels
+------
+
+=============  ===========  ======  ======================  ============
+Level          Module       Copies  Own cells (estimate)    SRAM macros
+=============  ===========  ======  ======================  ============
+top            ``dar_top``  1       13,000                  3
+partition      ``dar_part`` 4       18,000 each             4 each
+=============  ===========  ======  ======================  ============
+
+``dar_top`` is the whole die: the pad ring, the top's own logic and four placed copies ``u_part0`` to ``u_part3`` of the hardened ``dar_part``. The chip holds about 85,000 placed cells and 19 SRAM macros.
+
+``TAPS`` (correlator taps per lane, in the shared package) sets the partition's size most. Three taps are planned and three to five are accepted. User count and throughput do not depend on it. It is set once from the first synthesis, as recorded in the runs table.
+
+Data flow
+---------
+
+Samples enter on the west, are broadcast to all eight lanes and leave as symbol reports on the east. The host talks to the chip over APB from the north.
+
+Top (``clk`` unless noted):
+
+* Input capture (``smp_clk``) registers each beat at the west pads and writes it into an eight-entry asynchronous FIFO with Gray pointers.
+* The sample broadcast reads one beat every other cycle, numbers it (pair, time index ``T``) and drives the ring write bus to the partitions, one register stage per partition. The time index travels with the data, so the extra stages to the far partitions cost nothing.
+* The arrival detector correlates the preamble against a 64-sample history of every sub-band, held in a two-port 256x32. The correlator reads one word a cycle and visits the sub-band pairs and phase groups in turn.
+* The slot allocator holds the slot map in flops and finds the first free slot every cycle. The user directory (single-port 64x64) holds each slot's header for the host.
+* The symbol collector takes one report a cycle from the partitions, round robin, into the symbol queue (two-port 256x32, written on ``clk`` and read on ``sym_clk``). The output stage sends each report as two 16-bit beats.
+* The APB slave (``pclk``) passes core accesses to ``clk`` by a request and acknowledge handshake.
+
+Partition (``dar_part``, two lanes, ``clk`` only):
+
+* The ring writer puts every broadcast word into both lanes' rings. Each ring (two-port 1024x32) holds the last 256 sample times of all eight sub-bands, 20 us.
+* Each lane runs one sample per cycle through the ring read, the carrier NCO and complex mix, the Gold code generator with its code NCO and ``TAPS`` correlators. It runs on its own gated clock, with the gate at the partition's clock root.
+* Each record sequencer owns a single-port 64x64 context bank of eight 512-bit records. It serves records 0 to 7 in fixed order, 64 cycles each, so every live user gets 64 samples of its sub-band every 512 cycles. That is the rate at which its sub-band delivers them, so 8 users per lane and 64 per chip run at full rate.
+* One discriminator and loop filter serves both lanes' dumps.
+* The symbol formatter turns each prompt dump into a 32-bit report and queues it toward the top.
+
+Clocks, resets and modes
+------------------------
+
+============  ==========================  ============  ====================================
+Clock         Source                      Period        Domain
+============  ==========================  ============  ====================================
+``clk``       pad, south                  9.765625 ns   core and partitions
+``smp_clk``   pad, west, from front end   19.53125 ns   input registers, FIFO write side
+``pclk``      pad, north                  40 ns         APB slave
+``sym_clk``   ``clk`` / 2 in the wrapper  19.53125 ns   queue read side, output stage
+============  ==========================  ============  ====================================
+
+``smp_clk`` and ``pclk`` are asynchronous to ``clk``. ``smp_clk`` shares the board reference of ``clk``, so the rates match and the FIFO level never drifts. ``sym_clk`` is a divided clock and is forwarded on the east with its data.
+
+``rst_n`` resets the ``clk``, ``smp_clk`` and ``sym_clk`` domains through their own synchronizers, and ``presetn`` the ``pclk`` domain. In test mode every reset comes straight from the ``rst_n`` pad.
+
+There are two modes. In ``func`` the clocks are as above. In ``shift`` the ``clk`` pad runs at 25 MHz and ``test_mode`` selects it for every flop through the clock muxes in the clock wrapper. ``scan_en`` selects the scan path. Eight chains run from ``smp_data[7:0]`` to ``sym_data[7:0]``, two through each partition. Every flop is a scan flop and every clock gate has a test enable.
+
+Memories
+--------
+
+=======================  =====  ==================================  =======================================  ===================
+Logical memory           Count  IHP macro                           sky130 reference                         Clocks
+=======================  =====  ==================================  =======================================  ===================
+sample ring 1024x32 2P   8      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  2 x ``sky130_sram_2kbyte_1rw1r_32x512_8``  W ``clk``, R lane
+context bank 64x64 1P    8      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``clk``
+preamble history 256x32  1      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ``sky130_sram_1kbyte_1rw1r_32x256_8``      ``clk``
+user directory 64x64 1P  1      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``clk``
+symbol queue 256x32 2P   1      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ``sky130_sram_1kbyte_1rw1r_32x256_8``      W ``clk``, R ``sym_clk``
+=======================  =====  ==================================  =======================================  ===================
+
+Memories, clock gates, clock muxes, the divider and the pads sit only in the per-kit wrappers (``rtl/kit/ihp`` and ``rtl/kit/sky130``), which have the same module names. No wrapper holds a flop but the divider, so the per-domain flop counts of the two kits compare directly. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied off.
+
+The ring reads in 7.48 ns at the slow corner (datasheet), 7.85 ns with the 5% derate, against 9.77 ns. Its read data goes straight into flops at the macro pins, and its address and enable come from flops. The macros' input hold is long (about 0.85 ns on the ring's address at the slow corner, against a flop's 0.44 ns clock-to-output), so every SRAM clock pin is taken from the tree about 0.6 ns ahead of its pin flops. That fixes input hold and adds the same margin to the read path. The inputs may also carry hold buffers, and the read-data path never does.
+
+Sizes
+-----
+
+Each lane's state is mostly its records: 512 bits in the fetch buffer, the working registers and the write-back buffer each. The sums take ``2 x 18 x TAPS`` bits, and one tap costs about 120 cells with its adders. We derive the outline from the post-scan netlist of the first synthesis, as recorded in the runs table.
+
+Partition outline: (cells + macros) / core area = 52%, as a 1.4:1 landscape rectangle. The four macros take 0.63 mm2 (two rings of 685.49 x 385.37 um and two banks of 784.48 x 64.36 um). With the plan's 0.40 mm2 of cells that is 1.98 mm2, or 1665 x 1189 um.
+
+Floorplan
+---------
+
+Partition. A bank does not fit above a ring (385 + 784 um of macros against 1189 um, with halos). Each lane's bank therefore stands upright on the south part of its outer edge, and its ring lies beside it on the south edge, mirrored so that the ring's pins face north into the logic. From the west that is bank (0 to 64 um), a 40 um channel, ring (104 to 790 um), and the same mirrored in the east, with 85 um between the rings. The banks' pins face inward, and those beside the ring escape north through the 40 um channel. Lane 0 fills the west half above its ring and lane 1 the east half, each crowding its ring's pin edge, with the loop filter between them. Every signal pin is on the north edge, and the lane clock gates sit beside the clock pin.
+
+The partition's grid is on Metal5 and TopMetal1, and signals route on Metal1 to Metal5. Metal5 straps cross the rings' upright Metal4 supply pins. An upright bank's Metal4 supply pins run horizontally, like Metal5, so TopMetal1 straps cross them instead, with stacked vias: one VDD strap over the short ``VDD!`` pins and one over the ``VDDARRAY!`` pins.
+
+Top. The four partitions stand in a row, west to east, with channels of at most 40 um. A spine north of the row, between the partitions' pin edges and the north pads, holds the top's logic. Input capture and the detector with its history RAM sit at the west end, the allocator, directory and APB slave at the centre under the APB pads, and the symbol queue and output stage at the east end. The broadcast bus runs along the spine and stops at each partition. The ``clk`` trunk comes up from the south pad through the central channel to the spine. TopMetal2 carries the core ring and straps over the partitions, joined to their TopMetal1 pins by a macro grid. The top routes signals up to TopMetal1.
+
+The die is pad-limited. IHP I/O cells are 80 um wide and 180 um deep. The north side carries 82 APB signals and 12 supply pads, 94 cells, so the die is about 8.0 mm wide. The west side carries 34 signals and 8 supply pads, which sets the height at about 3.7 mm. The pad order is in its own document (Pad order).
+
+Timing across the hierarchy
+---------------------------
+
+* Every path between the top and a partition (``bc_``, ``rec_``, ``lane_en``, ``pq_``) is registered on both sides. A partition input register sees the top's launch at the top's insertion delay and captures at the partition pin's arrival plus its own insertion. The top balances the partition clock pins to its own flops with the insertion delay of the partition's timing view.
+* ``lane_en`` drives the lane clock gates at the partition's root, where the clock arrives earliest. It enters through a flop on the free-running clock beside the gate, so the only long path ends at an ordinary flop, and the allocator computes the enables a cycle ahead.
+* The known long paths are the clock-gate enables, the SRAM reads and the first-free search. Placed timing at the slow corner, with scan, gates, 5% OCV and 3% uncertainty, must come within 5% of the period (``clk`` WNS no worse than -0.49 ns) before the layout work goes on.
+
+Power
+-----
+
+Idle is input streaming, the detector running and no users. All eight lane clocks are then off at the partition roots, and only the ring writers, the broadcast, the detector and the trees above the gates switch. Idle standard-cell power must be at most 18% of the 64-user workload's, from two activity runs of the same testbench on the final netlist.
+
+Static IR drop is 3% per rail in all. Because the drops of the two levels add, we split it as 2.0% for the top (pads through the core ring and TopMetal2 to the partition pins) and 1.0% for the partition (its pins to its cells).
+
+Port to sky130
+--------------
+
+One RTL tree builds both kits. One clock and I/O table gives each kit's constraints, with identical exceptions. The sky130 synthesis (sky130_fd_sc_hd cells and the mapped sky130 SRAMs) is the reference. A script compares the pre-scan flop counts per clock domain of the two netlists and checks that every logical memory maps to its kit's macros.
+
+Verification
+------------
+
+The interface document and a bit-exact reference model come first. The top-level testbench is self-checking and is written from the specification, apart from the RTL. It runs a sustained 64-user workload, an idle run for power, each reset alone in mid-traffic with an access in the first cycle after it, and the link and arrival cases. The workload prints ``FIGURE full_rate_users N``, the number of users whose symbol streams matched the model in full. The sign-off figure ``bench_full_rate_users`` must be 64.
+
+The slot and record protocol is model-checked in Murphi (``make model``, outside CI): one model of the messages, one of the sequencer pipeline cycle by cycle.
