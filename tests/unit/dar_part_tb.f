@@ -1,0 +1,8 @@
+rtl/dar_pkg.sv
+rtl/part/dar_lane.sv
+rtl/part/dar_seq.sv
+rtl/part/dar_loop.sv
+rtl/part/dar_fmt.sv
+rtl/part/dar_handq.sv
+rtl/dar_part.sv
+tests/unit/dar_part_tb.sv
