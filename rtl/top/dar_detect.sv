@@ -1,0 +1,368 @@
+// Arrival detector: time-shared preamble correlator over the sample history.
+module dar_detect
+  import dar_pkg::PREAMBLE;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        word_valid,
+  input  logic [7:0]  hist_addr,
+  input  logic [31:0] word_data,
+  input  logic        tick,
+  input  logic [7:0]  write_time,
+  input  logic        enable,
+  input  logic [13:0] threshold,
+  input  logic [9:0]  holdoff,
+  output logic        arr_valid,
+  output logic [27:0] arr_header
+);
+
+  // HISTORY
+  logic [5:0]  fill_count;
+  logic        history_full;
+  logic [8:0]  cycle;
+  logic        pass_start;
+  logic [7:0]  start_time;
+  logic [7:0]  read_time;
+  logic [7:0]  next_time;
+  logic [31:0] read_data;
+
+  assign history_full = (fill_count == 6'd40);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_count <= '0;
+    end else if (tick && !history_full) begin
+      fill_count <= fill_count + 6'd1;
+    end
+  end
+
+  // PASS SCHEDULE
+  assign pass_start = (cycle[4:0] == 5'd0);
+  assign start_time = write_time - 8'd40;
+  assign read_time = pass_start ? start_time : next_time;
+
+  logic [7:0] issue_start;          // tau0 of the pass being read
+  logic [1:0] issue_pair;
+  logic [1:0] issue_group;
+  logic       issue_ready;
+  logic       issue_valid;
+  logic [4:0] issue_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= '0;
+      next_time <= '0;
+      issue_valid <= 1'b0;
+      issue_index <= '0;
+      issue_start <= '0;
+      issue_pair <= '0;
+      issue_group <= '0;
+      issue_ready <= 1'b0;
+    end else begin
+      cycle <= cycle + 9'd1;
+      next_time <= read_time + 8'd1;
+      issue_valid <= 1'b1;
+      issue_index <= cycle[4:0];
+      if (pass_start) begin
+        issue_start <= start_time;
+        issue_pair <= cycle[6:5];
+        issue_group <= cycle[8:7];
+        issue_ready <= history_full;
+      end
+    end
+  end
+
+  dar_ram_hist u_hist (
+    .wclk  (clk),
+    .wen   (word_valid),
+    .waddr (hist_addr),
+    .wdata (word_data),
+    .rclk  (clk),
+    .ren   (1'b1),
+    .raddr ({read_time[5:0], cycle[6:5]}),
+    .rdata (read_data)
+  );
+
+  // CHIP LOOKUP
+  logic [31:0] word;
+  logic [7:0]  chips;
+  logic        acc_load;
+  logic        acc_first;
+  logic [6:0]  chip_base;
+
+  assign chip_base = {2'b00, issue_index} + {2'b00, issue_group, 3'b000};
+
+  always_ff @(posedge clk) begin
+    word <= read_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chips <= '0;
+      acc_load <= 1'b0;
+      acc_first <= 1'b0;
+    end else begin
+      acc_load <= issue_valid;
+      acc_first <= issue_valid && (issue_index == 5'd0);
+      for (int k = 0; k < 8; k++) begin
+        chips[k] <= PREAMBLE[5'(chip_base + 7'(k))];
+      end
+    end
+  end
+
+  // CORRELATION
+  // acc[k][s][c]: phase 8g+k, sub-band 2q+s, c = 0 for I and 1 for Q
+  logic [7:0][1:0][1:0][13:0] acc;
+  logic [1:0] acc_pair;
+  logic [1:0] acc_group;
+  logic [7:0] acc_start;
+  logic       acc_ready;
+  logic       acc_done;              // acc holds a whole pass
+
+  logic [7:0][1:0][1:0][13:0] acc_next;
+  logic [1:0][1:0][13:0]      sample;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 2; c++) begin
+        sample[s][c] = {{6{word[16 * s + 8 * c + 7]}}, word[16 * s + 8 * c +: 8]};
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (acc_first) begin
+            acc_next[k][s][c] = chips[k] ? -sample[s][c] : sample[s][c];
+          end else begin
+            acc_next[k][s][c] = chips[k] ? acc[k][s][c] - sample[s][c] : acc[k][s][c] + sample[s][c];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_load) begin
+      acc <= acc_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_pair <= '0;
+      acc_group <= '0;
+      acc_start <= '0;
+      acc_ready <= 1'b0;
+      acc_done <= 1'b0;
+    end else if (acc_load && acc_first) begin
+      acc_pair <= issue_pair;
+      acc_group <= issue_group;
+      acc_start <= issue_start;
+      acc_ready <= issue_ready;
+      acc_done <= 1'b1;
+    end
+  end
+
+  // SNAPSHOT
+  // The sums are copied out as the next pass starts and shifted out one phase per cycle.
+  logic [7:0][1:0][1:0][13:0] snap;
+  logic [1:0] snap_pair;
+  logic [1:0] snap_group;
+  logic [7:0] snap_start;
+  logic       snap_ready;
+  logic       scan_active;
+  logic [2:0] scan_phase;
+  logic       snap_load;
+
+  assign snap_load = acc_load && acc_first && acc_done;
+
+  always_ff @(posedge clk) begin
+    if (snap_load) begin
+      snap <= acc;
+    end else begin
+      for (int k = 0; k < 7; k++) begin
+        snap[k] <= snap[k + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_pair <= '0;
+      snap_group <= '0;
+      snap_start <= '0;
+      snap_ready <= 1'b0;
+      scan_active <= 1'b0;
+      scan_phase <= '0;
+    end else if (snap_load) begin
+      snap_pair <= acc_pair;
+      snap_group <= acc_group;
+      snap_start <= acc_start;
+      snap_ready <= acc_ready;
+      scan_active <= 1'b1;
+      scan_phase <= '0;
+    end else if (scan_active) begin
+      scan_phase <= scan_phase + 3'd1;
+      if (scan_phase == 3'd7) begin
+        scan_active <= 1'b0;
+      end
+    end
+  end
+
+  // MAGNITUDE
+  logic             abs_valid;
+  logic [2:0]       abs_phase;
+  logic [1:0][13:0] abs_i;
+  logic [1:0][13:0] abs_q;
+  logic [1:0]       neg_i;
+  logic [1:0]       neg_q;
+  logic [1:0]       zero_i;
+  logic [1:0]       zero_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abs_valid <= 1'b0;
+      abs_phase <= '0;
+    end else begin
+      abs_valid <= scan_active;
+      abs_phase <= scan_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      abs_i[s] <= snap[0][s][0][13] ? -snap[0][s][0] : snap[0][s][0];
+      abs_q[s] <= snap[0][s][1][13] ? -snap[0][s][1] : snap[0][s][1];
+      neg_i[s] <= snap[0][s][0][13];
+      neg_q[s] <= snap[0][s][1][13];
+      zero_i[s] <= (snap[0][s][0] == 14'd0);
+      zero_q[s] <= (snap[0][s][1] == 14'd0);
+    end
+  end
+
+  logic             mag_valid;
+  logic [2:0]       mag_phase;
+  logic [1:0][14:0] mag;
+  logic [1:0][2:0]  mag_octant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag_valid <= 1'b0;
+      mag_phase <= '0;
+    end else begin
+      mag_valid <= abs_valid;
+      mag_phase <= abs_phase;
+    end
+  end
+
+  // Octants from magnitudes and signs: Q < I, -I < Q, -Q < -I and I < -Q all compare |I| with |Q|.
+  logic [1:0] q_below;
+  logic [1:0] i_below;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      q_below[s] = abs_q[s] < abs_i[s];
+      i_below[s] = abs_i[s] < abs_q[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      mag[s] <= {1'b0, abs_i[s]} + {1'b0, abs_q[s]};
+      if (zero_i[s] && zero_q[s]) begin
+        mag_octant[s] <= 3'd0;
+      end else if (!neg_i[s] && !zero_i[s] && !neg_q[s]) begin
+        mag_octant[s] <= q_below[s] ? 3'd0 : 3'd1;
+      end else if ((neg_i[s] || zero_i[s]) && !neg_q[s] && !zero_q[s]) begin
+        mag_octant[s] <= i_below[s] ? 3'd2 : 3'd3;
+      end else if (neg_i[s] && (neg_q[s] || zero_q[s])) begin
+        mag_octant[s] <= q_below[s] ? 3'd4 : 3'd5;
+      end else begin
+        mag_octant[s] <= i_below[s] ? 3'd6 : 3'd7;
+      end
+    end
+  end
+
+  // BEST PHASE
+  // Phases arrive in increasing order and only a strictly larger value replaces the best, so a tie keeps the lower phase.
+  logic [1:0][14:0] best_mag;
+  logic [1:0][2:0]  best_phase;
+  logic [1:0][2:0]  best_octant;
+  logic             judge;
+
+  always_ff @(posedge clk) begin
+    if (mag_valid) begin
+      for (int s = 0; s < 2; s++) begin
+        if (mag_phase == 3'd0 || mag[s] > best_mag[s]) begin
+          best_mag[s] <= mag[s];
+          best_phase[s] <= mag_phase;
+          best_octant[s] <= mag_octant[s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge <= 1'b0;
+    end else begin
+      judge <= mag_valid && (mag_phase == 3'd7);
+    end
+  end
+
+  // THRESHOLD AND HOLDOFF
+  logic [7:0][9:0]  hold;
+  logic [1:0]       fire;
+  logic [1:0][27:0] header;
+
+  logic [1:0][4:0] phase;
+  logic [1:0][2:0] band;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      phase[s] = {snap_group, best_phase[s]};
+      band[s] = {snap_pair, 1'(s)};
+      fire[s] = judge && snap_ready && enable && (best_mag[s] >= {1'b0, threshold}) && (hold[band[s]] == 10'd0);
+      header[s] = {3'd0, 6'd0, best_octant[s], phase[s], snap_start + {3'd0, 5'd0 - phase[s]}, band[s]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (fire[0] && 3'(b) == band[0]) begin
+          hold[b] <= holdoff;
+        end else if (fire[1] && 3'(b) == band[1]) begin
+          hold[b] <= holdoff;
+        end else if (tick && hold[b] != 10'd0) begin
+          hold[b] <= hold[b] - 10'd1;
+        end
+      end
+    end
+  end
+
+  // REPORTS
+  logic        second_valid;
+  logic [27:0] second_header;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arr_valid <= 1'b0;
+      arr_header <= '0;
+      second_valid <= 1'b0;
+      second_header <= '0;
+    end else if (judge) begin
+      arr_valid <= fire[0];
+      arr_header <= header[0];
+      second_valid <= fire[1];
+      second_header <= header[1];
+    end else begin
+      arr_valid <= second_valid;
+      arr_header <= second_header;
+      second_valid <= 1'b0;
+    end
+  end
+
+endmodule
