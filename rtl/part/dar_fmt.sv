@@ -52,18 +52,7 @@ module dar_fmt
     end
   end
 
-  // ASSERTION ENABLE
-  logic check_en;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_en <= 1'b0;
-    end else begin
-      check_en <= 1'b1;
-    end
-  end
-
-  a_dump_room: assert property (@(posedge clk) disable iff (!check_en)
+  a_dump_room: assert property (@(posedge clk) disable iff (!rst_n)
     dq_count + {1'b0, push_n} - {2'd0, pop} <= 3'd4);
 
   // HEAD DUMP

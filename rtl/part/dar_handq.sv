@@ -51,18 +51,7 @@ module dar_handq (
     end
   end
 
-  // ASSERTION ENABLE
-  logic check_en;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_en <= 1'b0;
-    end else begin
-      check_en <= 1'b1;
-    end
-  end
-
-  a_room: assert property (@(posedge clk) disable iff (!check_en)
+  a_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && valid[wr] && !(pop && rd == wr)));
 
   assign head_valid = valid[rd];

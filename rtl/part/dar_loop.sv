@@ -74,18 +74,7 @@ module dar_loop
     end
   end
 
-  // ASSERTION ENABLE
-  logic check_en;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_en <= 1'b0;
-    end else begin
-      check_en <= 1'b1;
-    end
-  end
-
-  a_event_room: assert property (@(posedge clk) disable iff (!check_en)
+  a_event_room: assert property (@(posedge clk) disable iff (!rst_n)
     evq_count + {1'b0, push_n} - {3'd0, pop} <= 4'(DEPTH));
 
   // HEAD EVENT

@@ -187,21 +187,10 @@ module dar_seq
     arr_hdr <= arr_hdr_n;
   end
 
-  // ASSERTION ENABLE
-  logic check_en;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      check_en <= 1'b0;
-    end else begin
-      check_en <= 1'b1;
-    end
-  end
-
   // An arrival header must reach the bank within two cycles of the input register.
-  a_arrival_in_time: assert property (@(posedge clk) disable iff (!check_en)
+  a_arrival_in_time: assert property (@(posedge clk) disable iff (!rst_n)
     !(arr_v[0] && arr_age && !arr_take));
-  a_arrival_room: assert property (@(posedge clk) disable iff (!check_en)
+  a_arrival_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(arr_push && arr_v[1] && !arr_take));
 
   // RECORD FLAGS
