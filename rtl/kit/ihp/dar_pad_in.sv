@@ -6,6 +6,7 @@ module dar_pad_in (
 
   // The pad supplies join the ring by abutment and stay open here.
   /* verilator lint_off PINMISSING */
+  (* keep *)
   sg13g2_IOPadIn u_pad (
     .pad (pad),
     .p2c (core)

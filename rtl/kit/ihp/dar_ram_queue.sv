@@ -11,6 +11,7 @@ module dar_ram_queue (
 );
 
   // Port A writes, port B reads. DLY must be tied high, BIST is unused.
+  /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (wclk),
     .A_MEN       (wen),
@@ -47,5 +48,6 @@ module dar_ram_queue (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -1,0 +1,3 @@
+// IO supply pad, empty in the reference build.
+module dar_pad_iovdd;
+endmodule

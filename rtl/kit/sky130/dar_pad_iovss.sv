@@ -1,0 +1,3 @@
+// IO ground pad, empty in the reference build.
+module dar_pad_iovss;
+endmodule

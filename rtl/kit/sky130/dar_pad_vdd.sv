@@ -1,0 +1,3 @@
+// Core supply pad, empty in the reference build.
+module dar_pad_vdd;
+endmodule
