@@ -1,0 +1,7 @@
+# PLACE AND ROUTE TOOL
+LAYPNR ?= laypnr
+PNR_THREADS ?= 4
+PNR_VERSION := $(shell $(LAYPNR) --version 2>/dev/null | head -n 1)
+
+# $(call pnr_run,SCRIPT,LOG) runs one stage script in a fresh session.
+pnr_run = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1
