@@ -65,14 +65,14 @@ Memories
 =======================  =====  ==================================  =======================================  ===================
 Logical memory           Count  IHP macro                           sky130 reference                         Clocks
 =======================  =====  ==================================  =======================================  ===================
-sample ring 1024x32 2P   8      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  2 x ``sky130_sram_2kbyte_1rw1r_32x512_8``  W ``clk``, R lane
+sample ring 1024x32 2P   8      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  4 x ``sky130_sram_1kbyte_1rw1r_8x1024_8``   W ``clk``, R lane
 context bank 64x64 1P    8      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``clk``
 preamble history 256x32  1      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ``sky130_sram_1kbyte_1rw1r_32x256_8``      ``clk``
 user directory 64x64 1P  1      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``clk``
 symbol queue 256x32 2P   1      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ``sky130_sram_1kbyte_1rw1r_32x256_8``      W ``clk``, R ``sym_clk``
 =======================  =====  ==================================  =======================================  ===================
 
-Memories, clock gates, clock muxes, the divider and the pads sit only in the per-kit wrappers (``rtl/kit/ihp`` and ``rtl/kit/sky130``), which have the same module names. No wrapper holds a flop but the divider, so the per-domain flop counts of the two kits compare directly. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied off.
+Memories, clock gates, clock muxes, the divider and the pads sit only in the per-kit wrappers (``rtl/kit/ihp`` and ``rtl/kit/sky130``), which have the same module names. No wrapper holds a flop but the divider, so the per-domain flop counts of the two kits compare directly. For that reason the sky130 ring is four 1024x8 macros side by side: a split in depth would need a flop to steer the read data. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied off.
 
 The ring reads in 7.48 ns at the slow corner (datasheet), 7.85 ns with the 5% derate, against 9.77 ns. Its read data goes straight into flops at the macro pins, and its address and enable come from flops. The macros' input hold is long (about 0.85 ns on the ring's address at the slow corner, against a flop's 0.44 ns clock-to-output), so every SRAM clock pin is taken from the tree about 0.6 ns ahead of its pin flops. That fixes input hold and adds the same margin to the read path. The inputs may also carry hold buffers, and the read-data path never does.
 
