@@ -48,14 +48,14 @@ Bits            Content
 31:24           Q of sub-band ``2p+1``
 ==============  ======================
 
-Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS`` and sets the pair count to 0 at that beat.
+Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS``, and a frame bit sets the pair count to 0 at that beat. The first beats after reset count as slips until the first frame bit.
 
-Every beat is written, as a ring word, to the sample rings of all eight lanes and to the preamble history. The word address is ``{T[7:0], p[1:0]}``, where ``T`` is the sample time index. ``T`` increments when the pair count goes from 3 to 0 and starts at 0 after reset.
+Every beat is written, as a ring word, to the sample rings of all eight lanes and to the preamble history. The word address is ``{T[7:0], p[1:0]}``, where ``T`` is the sample time index. ``T`` starts at 0 after reset and increments on every beat that follows a beat of pair 3. A frame bit on another pair sets the pair to 0 without incrementing ``T``.
 
 Symbol output
 ~~~~~~~~~~~~~
 
-Each report is sent as two beats on consecutive rising edges of ``sym_clk``, bits 31:16 first, with ``sym_valid`` high on both. ``sym_valid`` is low between reports. The port has no back-pressure. Data and ``sym_valid`` change on the rising edge of the forwarded ``sym_clk`` and are to be sampled by the board on the next rising edge.
+Each report is sent as two beats on consecutive rising edges of ``sym_clk``, bits 31:16 first, with ``sym_valid`` high on both. ``sym_valid`` is low while no report is being sent, and reports sent back to back keep it high, so beats pair up from the first beat after ``sym_valid`` rises. The port has no back-pressure. Data and ``sym_valid`` change on the rising edge of the forwarded ``sym_clk`` and are to be sampled by the board on the next rising edge.
 
 =======  ==========================================================================
 Bits     Symbol report field
@@ -80,7 +80,9 @@ APB3 with ``pready`` and ``pslverr``. Every access to a register in the core (``
 
 While the core is in reset (as seen through its synchronizer in the ``pclk`` domain), an access to a core register completes in the next cycle with ``pslverr`` and has no effect. An access that is open when the core enters reset completes the same way. The core acts on a request only after it has seen the request line low following its own reset.
 
-A ``presetn`` reset alone clears the APB slave and ``SCRATCH``. An access that is open at that moment gets no response. Its write may or may not have taken effect in the core; the order is free.
+A ``presetn`` reset alone clears the APB slave and ``SCRATCH``. An access that is open at that moment gets no response. Its write may or may not have taken effect in the core, and the order is free. A core access in the first two ``pclk`` cycles after ``presetn`` rises waits and then completes normally.
+
+After a core reset the directory is cleared over 64 cycles, and core accesses wait until that is done. Writes to read-only registers are ignored without ``pslverr``, and write-only registers read 0.
 
 Clocks and resets
 -----------------
@@ -126,7 +128,9 @@ When requests meet:
 
 * Arrival claim and reserve in the same cycle: the arrival gets the first free slot and the reserve the next one. With one free slot left, the arrival gets it and the reserve returns "none".
 * An arrival with no free slot is dropped and counted in ``ARRIVAL_DROPS``.
-* A handoff whose link names a slot that is not staged frees the old slot, does nothing else and counts in ``LINK_ERRORS``.
+* A handoff whose link names a slot that is not staged frees the old slot, does nothing else and counts in ``LINK_ERRORS``. The linked slot turns live in the cycle that its first handed word is sent to its partition, and it is checked for the staged state in that cycle.
+* A release or handoff report for a slot that is no longer live frees nothing.
+* On a partition's record port an arrival header goes first, then a handoff word. Activations, host record accesses and boundary requests wait for a cycle in which the port carries neither.
 * A release or handoff and a claim in the same cycle: the claim is taken from the map before the release, so a slot freed in this cycle is claimed at the earliest in the next.
 * ``free`` on a live slot stops it at its next block: the lane serves a block only if the slot is live at the block's start.
 
@@ -173,13 +177,13 @@ A record is written back only if it was served in its block. Words 5 to 7 are wr
 
 At the start of block ``b`` the lane serves record ``b`` only if all of these hold:
 
-* the slot is live at that cycle;
-* no arrival header, handoff word or activation for the record arrived at the partition since the start of its fetch (cycle 0 of block ``b - 1``), nor is one still queued;
-* its lag ``(W - t) mod 256`` is at least 64, where ``t`` is the record's time index and ``W`` is the time index of the last ring word that the partition wrote.
+* the slot's live bit, as held in the partition's input register, is set in cycle 0 of the block;
+* no arrival header, handoff word or activation for the record was in the partition's input register in any cycle from cycle 0 of block ``b - 1`` to cycle 0 of block ``b``, nor was one still queued at cycle 0 of block ``b - 1``;
+* its lag ``(W - t) mod 256`` is at least 64, where ``t`` is the record's time index and ``W`` is the time index of the last ring word that the partition wrote before cycle 0 of the block.
 
 Otherwise it is held: nothing is read from the ring, no state changes and nothing is written back. A held new record is served in a later frame. The lag rule keeps every sample that a block reads written and not yet overwritten: a block reads 64 sample times while 8 arrive, and the ring keeps 256. A user's lag then stays fixed from frame to frame, between 64 and 255 sample times.
 
-The lane keeps, per record, a fresh flag, set by an arrival header or an activation and cleared when the record is first served. A fresh record is initialised from its header when served, as below. The loop filter then writes its rate words, so they hold valid values by its next fetch.
+The lane keeps, per record, a fresh flag, set by an arrival header or an activation and cleared when the record is first served or a handoff word arrives for it. A fresh record is initialised from its header when served, as below. The loop filter then writes its rate words, so they hold valid values by its next fetch.
 
 Despreading
 -----------
@@ -195,12 +199,12 @@ Initial state of a fresh record, from its header: carrier phase ``octant << 29``
 5. Code NCO. ``{carry, fraction} = fraction + rate`` over 25 bits. On a carry: previous chip takes the current chip, G1 shifts to ``{G1[8:0], G1[2] ^ G1[9]}``, G2 to ``{G2[8:0], G2[1] ^ G2[2] ^ G2[5] ^ G2[7] ^ G2[8] ^ G2[9]}``, and the chip count increments.
 6. Symbol end. When the chip count reaches ``SF``, the lane dumps the sums of this sample included, clears them, sets the chip count to 0, G1 to ``10'h3FF`` and G2 to ``{code index, 4'b1111}``, and increments the symbol count after the report takes its value. The report's partial bit is the state's, which is then cleared.
 
-After the block the time index adds 64. The code rate never exceeds ``2^24``, one chip per sample, so a block holds at most one symbol end.
+After the block the time index adds 64. The code rate never exceeds ``2^24``, one chip per sample, so a block holds at most one symbol end. Arrival headers and header rewrites write word 0 with bits 63:28 zero, and host writes are stored as given.
 
 Loop filter
 ~~~~~~~~~~~
 
-The partition's loop filter takes each dump, and each first serve of a fresh record, in order of arrival, and writes words 1 and 2 of that record through the external port. For a fresh record it writes carrier rate 0, code rate ``CODE_NOMINAL`` and both integrators 0. For a dump, with ``P``, ``E`` and ``L`` the prompt, early and late sums and ``IC``, ``ID`` the integrators that the lane used:
+The partition's loop filter takes each dump, and each first serve of a fresh record, in order of arrival (in one cycle: lane 0's dump, lane 0's fresh record, lane 1's dump, lane 1's fresh record), and writes words 1 and 2 of that record through the external port. For a fresh record it writes carrier rate 0, code rate ``CODE_NOMINAL`` and both integrators 0. For a dump, with ``P``, ``E`` and ``L`` the prompt, early and late sums and ``IC``, ``ID`` the integrators that the lane used:
 
 * ``ec = PI >= 0 ? PQ : -PQ`` (19 bits)
 * ``IC' = IC + (ec << 2)``, and carrier rate ``IC' + (ec << 6)``, both modulo ``2^32``
@@ -213,11 +217,11 @@ Its writes reach the bank within one block, well before the record's next fetch 
 Boundary requests, handoff and release
 --------------------------------------
 
-A boundary request names a live slot and is held in the partition until the end of that record's next block, served or held, when the lane applies it. A request to a slot that is not live at that point is dropped. A later request for the same record replaces an earlier one that has not yet been applied.
+A boundary request names a live slot and is held in the partition until the end of the first block of that record that ends after the request enters the partition, served or held, when the lane applies it. That is the current block if the request arrives during it. A request to a slot whose live bit is clear in cycle 0 of the next block is dropped. A later request of either kind replaces an unapplied one for the same record, and a new header rewrite anywhere in the lane replaces the lane's pending rewrite.
 
-* Reload with a link: the old slot's state (words 3 and 4 after the block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat, and its lag stays in the window. Its first report has the partial bit set.
-* Reload with a null link: the old slot is released.
-* Header rewrite: the lane writes the new word 0 with the record's write-back. The new sub-band, code index and spreading select take effect from the record's next block. Each lane holds one pending rewrite, and a newer one replaces it.
+* Reload with a link: the old slot's state (words 3 and 4 after the block, or at its start for a held block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat, and its lag stays in the window. Its first report has the partial bit set.
+* Reload with a null link: the old slot is released. The release report carries words 3 and 4 as well, and the top ignores them.
+* Header rewrite: the lane writes the new word 0 with the record's write-back, after the state words, even after a held block. The new sub-band, code index and spreading select take effect from the record's next block. Each lane holds one pending rewrite, and a newer one replaces it.
 
 Arrivals
 --------
@@ -226,7 +230,7 @@ The detector looks for a 32-chip preamble, ``PREAMBLE = 32'h52E6B438`` with chip
 
     C(phi) = sum over n = 0..31 of x(tau0 + n) * chip((n + phi) mod 32)
 
-Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``) and holds that sub-band off for ``HOLDOFF`` sample times. A pass yields at most two reports, in consecutive cycles, the lower sub-band first.
+Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``) and holds that sub-band off for ``HOLDOFF`` sample times. A pass yields at most two reports, in consecutive cycles, the lower sub-band first. The detector reports from the first pass that starts once 40 sample times have been written after reset. The holdoff counts sample times from the report and a new report reloads it.
 
 The carrier octant ``o`` of ``(I, Q)``: with ``I > 0, Q >= 0``: ``Q < I ? 0 : 1``; with ``I <= 0, Q > 0``: ``-I < Q ? 2 : 3``; with ``I < 0, Q <= 0``: ``-Q < -I ? 4 : 5``; with ``I >= 0, Q < 0``: ``I < -Q ? 6 : 7``; and 0 for ``I = Q = 0``.
 
@@ -286,7 +290,7 @@ Code  Command         Effect
                       slot is not live
 ====  ==============  =====================================================================
 
-A record write to word 0 also writes the directory entry. The directory entry holds the last header written to the slot (bits 27:0), by an arrival or the host, and its bits 63:62 read the slot's current state from the map. The directory is single-port: a host read that meets an arrival's write waits one cycle.
+A record write to word 0 also writes the directory entry, and a header rewrite does not. ``CMD`` codes 5 to 7 complete with ``pslverr``. ``STATUS`` follows the slot map two cycles late. The directory entry holds the last header written to the slot (bits 27:0), by an arrival or the host, and its bits 63:62 read the slot's current state from the map. The directory is single-port: a host read that meets an arrival's write waits one cycle.
 
 Partition ports
 ---------------
@@ -326,4 +330,4 @@ Port                   Dir   Function
 ``scan_out[1:0]``      out   scan outputs, tied low until the chains are stitched
 =====================  ====  ===================================================================
 
-The top sends a host write or read only when the previous one is done. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
+The top sends a host write or read only when the previous one is done. ``pq_ready`` comes from a register of the top, and a report is taken in a cycle in which ``pq_valid`` and ``pq_ready`` are both high. The partition shows its next report, or ``pq_valid`` low, from the second cycle after, so the top never acknowledges a partition in two consecutive cycles. Boundary reports leave in cycle 2 (lane 0) and cycle 3 (lane 1) of the next block. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
