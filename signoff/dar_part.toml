@@ -21,3 +21,12 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["constraints/dar_part.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# PORTS
+# Every partition port is registered on both sides, so each side gets a fifth of the period.
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 1.953]
+output_ns = [-0.1, 1.953]
+driver = "sg13g2_buf_4"
+load_ff = 50
