@@ -77,11 +77,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=rewrite +seed=2",
       "+test=idle",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=arrivals",
-      "+test=link"
+      "+test=link",
+      "+test=regs",
+      "+test=spreading",
+      "+test=workload +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,2 @@
+model/dar_model_pkg.sv
+tb/dar_tb.sv
