@@ -7,7 +7,7 @@ package dar_model_pkg;
   localparam int EARLY = PROMPT - 1;
   localparam int LATE = PROMPT + 1;
 
-  // HELPERS
+  // SIGNED ARITHMETIC
   function automatic int wrap(input longint value, input int bits);
     longint mask = (longint'(1) << bits) - 1;
     longint low = value & mask;
