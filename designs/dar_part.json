@@ -77,7 +77,8 @@
   "model": "model/dar_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -6,11 +6,36 @@ synth = "build/synth/ihp/dar_part/netlist.v"
 def = "build/dar_part/final.def"
 gds = "build/dar_part/final.gds"
 
+# CORNERS
+# The pads' Liberty is only needed by the testbench, which runs the partition inside the top's RTL.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# The history and the symbol queue sit in the top, around the partition in the testbench.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
@@ -30,3 +55,17 @@ input_ns = [0.1, 1.953]
 output_ns = [-0.1, 1.953]
 driver = "sg13g2_buf_4"
 load_ff = 50
+
+# SCAN
+# The chains are stitched by place after global placement, and every clock
+# gate's test enable is joined to test_mode there.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and clock gate test enables are added by the layout flow"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from the free clock to a lane clock"
