@@ -78,7 +78,7 @@ APB
 
 APB3 with ``pready`` and ``pslverr``. Every access to a register in the core (``clk``) domain crosses by a request and acknowledge handshake and takes about eight ``pclk`` cycles. ``ID`` and ``SCRATCH`` live in the ``pclk`` domain and answer in one wait state.
 
-While the core is in reset (as seen through its synchronizer in the ``pclk`` domain), an access to a core register completes in the next cycle with ``pslverr`` and has no effect. An access that is open when the core enters reset completes the same way. The core acts on a request only after it has seen the request line low following its own reset.
+While the core is in reset (as seen through its synchronizer in the ``pclk`` domain), an access to a core register completes after one wait state with ``pslverr`` and has no effect. An access that is open when the core enters reset completes the same way. The core acts on a request only after it has seen the request line low following its own reset.
 
 A ``presetn`` reset alone clears the APB slave and ``SCRATCH``. An access that is open at that moment gets no response. Its write may or may not have taken effect in the core, and the order is free. A core access in the first two ``pclk`` cycles after ``presetn`` rises waits and then completes normally.
 
@@ -190,7 +190,7 @@ Despreading
 
 The lane processes one sample per cycle. For a served block of record ``r`` with sub-band ``s``, time index ``t`` and ``TAPS`` taps, the lane runs the steps below for ``i`` = 0 to 63 on the sample of sub-band ``s`` at time ``(t + i) mod 256``. All arithmetic is two's complement with the stated widths, and ``>>>`` is an arithmetic shift.
 
-Initial state of a fresh record, from its header: carrier phase ``octant << 29``, time index from the header, G1 = ``10'h3FF``, G2 = ``{code index, 4'b1111}``, chip count 0, code fraction 0, previous chip 0, symbol count 0, sums 0, partial 0. For that first block the lane uses carrier rate 0 and code rate ``CODE_NOMINAL`` = ``24'hF00000``, and both integrators are taken as 0. Otherwise the state comes from words 1 to 4, and the sums from words 5 to 7 if ``sums valid`` is set, else 0.
+Initial state of a fresh record, from its header: carrier phase ``octant << 29``, time index from the header, G1 = ``10'h3FF``, G2 = ``{code index, 4'b1111}``, chip count 0, code fraction 0, previous chip 0, symbol count 0, sums 0, partial 0. For that first block the lane uses carrier rate 0 and code rate ``CODE_NOMINAL`` = ``24'hF00000``, and both integrators are taken as 0. Otherwise the state comes from words 1 to 4, and the sums from words 5 to 7 if ``sums valid`` is set, else 0. Every write-back sets ``sums valid``, and a handoff clears it.
 
 1. Carrier mix. With ``k`` the carrier phase bits 31:27, ``mI = (I COS[k] + Q SIN[k]) >>> 8`` and ``mQ = (Q COS[k] - I SIN[k]) >>> 8``, both 8 bits. ``COS[k]`` and ``SIN[k]`` are ``round(127 cos(2 pi k / 32))`` and ``round(127 sin(2 pi k / 32))``.
 2. Chips. The current chip is ``G1[9] ^ G2[9]``, the next ``G1[8] ^ G2[8]``, the previous one is held in the state, and ``h`` is code fraction bit 23. Tap ``j`` sits ``d = (TAPS - 1) / 2 - j`` half chips early and uses: at ``d = 0`` the current chip; ``d = 1``, ``h ? next : current``; ``d = 2``, the next chip; ``d = -1``, ``h ? current : previous``; ``d = -2``, the previous chip. A chip of 0 counts as +1 and 1 as -1.
@@ -221,7 +221,7 @@ A boundary request names a live slot and is held in the partition until the end 
 
 * Reload with a link: the old slot's state (words 3 and 4 after the block, or at its start for a held block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat, and its lag stays in the window. Its first report has the partial bit set.
 * Reload with a null link: the old slot is released. The release report carries words 3 and 4 as well, and the top ignores them.
-* Header rewrite: the lane writes the new word 0 with the record's write-back, after the state words, even after a held block. The new sub-band, code index and spreading select take effect from the record's next block. Each lane holds one pending rewrite, and a newer one replaces it.
+* Header rewrite: the lane writes the new word 0 with the record's write-back, after the state words, even after a held block. The new sub-band and spreading select take effect from the record's next block, and the new code index from the next symbol end, when G2 is reloaded. A smaller spreading select must not be written while the chip count exceeds the new length. Each lane holds one pending rewrite, and a newer one replaces it.
 
 Arrivals
 --------
@@ -230,11 +230,13 @@ The detector looks for a 32-chip preamble, ``PREAMBLE = 32'h52E6B438`` with chip
 
     C(phi) = sum over n = 0..31 of x(tau0 + n) * chip((n + phi) mod 32)
 
+A chip of 0 counts as +1 and 1 as -1, as in the despreader.
+
 Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``) and holds that sub-band off for ``HOLDOFF`` sample times. A pass yields at most two reports, in consecutive cycles, the lower sub-band first. The detector reports from the first pass that starts once 40 sample times have been written after reset. The holdoff counts sample times from the report and a new report reloads it.
 
 The carrier octant ``o`` of ``(I, Q)``: with ``I > 0, Q >= 0``: ``Q < I ? 0 : 1``; with ``I <= 0, Q > 0``: ``-I < Q ? 2 : 3``; with ``I < 0, Q <= 0``: ``-Q < -I ? 4 : 5``; with ``I >= 0, Q < 0``: ``I < -Q ? 6 : 7``; and 0 for ``I = Q = 0``.
 
-A window that lies inside the preamble is tested for every phase within 64 sample times, so a preamble is reported at most 108 sample times (8.4 us) after it begins. The header written into the claimed slot is the report with the code index set to the slot number and the spreading select from ``CTRL``.
+A window that lies inside the preamble is tested for every phase within 64 sample times, so a preamble is reported at most 108 sample times (8.4 us) after its first sample reaches the pins. A window that only overlaps the preamble may also give a report. The header written into the claimed slot is the report with the code index set to the slot number and the spreading select from ``CTRL``.
 
 An arrival's header reaches its bank within six core cycles of the report: claim and the top's boundary register in cycle 1, the partition's input register in cycle 2, and the bank write at the next external cycle, 3 or 4. A second report in the next cycle for the same bank lands at 4 or 5, since arrivals outrank every other external writer.
 
@@ -260,7 +262,8 @@ Offset   Name                Side  Access  Fields
 0x024    ``REC_LO``          core  RW      data bits 31:0 of a record access
 0x028    ``REC_HI``          core  RW      data bits 63:32 of a record access
 0x02C    ``REC_CTRL``        core  WO      [0] 1: write ``REC_HI:REC_LO`` to the record word, 0: read it
-                                           into ``REC_HI:REC_LO``
+                                           into ``REC_HI:REC_LO``; completes once the word is written
+                                           or read
 0x030    ``DIR_ADDR``        core  RW      [5:0] slot; a write loads ``DIR_LO`` and ``DIR_HI``
 0x034    ``DIR_LO``          core  RO      directory entry bits 31:0
 0x038    ``DIR_HI``          core  RO      directory entry bits 63:32
