@@ -36,3 +36,16 @@ synth-sky130: synth-sky130-dar_part synth-sky130-dar_top
 synth: synth-ihp synth-sky130
 
 .PHONY: synth synth-ihp synth-sky130 $(foreach kit,$(SYNTH_KITS),$(addprefix synth-$(kit)-,$(SYNTH_DESIGNS)))
+
+# TOOL CHECK
+# Continuous integration calls this before anything else, so that a missing
+# tool stops the run with its name rather than halfway through a flow.
+TOOLS_NEEDED := $(GATESYN) laypnr eqcheck poppy
+
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	    echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; \
+	done
+
+.PHONY: tools-check
