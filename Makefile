@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/dar_top/top.mk
+include tools/equiv.mk
+-include model/murphi/model.mk
+
+# TESTBENCH AND RTL CHECKS
+# Each sign-off run gets its own folder, since a run empties the one it writes.
+CI_CHECKS ?= lock,design,bench
+
+bench-part:
+	signoff run signoff/dar_part.toml --only $(CI_CHECKS) --out build/ci/dar_part
+
+bench-top:
+	signoff run signoff/dar_top.toml --only $(CI_CHECKS) --out build/ci/dar_top
+
+bench: bench-part bench-top
+
+# PORT COMPARISON
+# Both kits are synthesized from the same tree before the flop counts are compared.
+compare: synth
+	$(PYTHON) scripts/port_compare.py dar_part
+	$(PYTHON) scripts/port_compare.py dar_top
+
+# EARLY SIGN-OFF
+# The partition is judged on its placed DEF, the top on its synthesized netlist.
+early-part: part-floorplan-check
+	signoff run signoff/dar_part.toml --early build/dar_part/6_place.def --out build/ci/early_dar_part
+
+early-top: build/synth/ihp/dar_top/netlist.v
+	signoff run signoff/dar_top.toml --early build/synth/ihp/dar_top/netlist.v --out build/ci/early_dar_top
+
+# CONTINUOUS INTEGRATION
+ci: bench early-part equiv-part early-top pad-order-check
+
+.PHONY: bench bench-part bench-top compare early-part early-top ci
