@@ -9,7 +9,7 @@ include tools/equiv.mk
 
 # TESTBENCH AND RTL CHECKS
 # Each sign-off run gets its own folder, since a run empties the one it writes.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-part:
 	signoff run signoff/dar_part.toml --only $(CI_CHECKS) --out build/ci/dar_part
