@@ -74,7 +74,7 @@ var
   hostleft: 0..HOSTMAX;
   arrivalsleft: 0..ARRIVALMAX;
 
--- HELPERS
+-- COMMON PROCEDURES
 
 procedure clear_write(var w: write_t);
 begin

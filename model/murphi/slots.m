@@ -141,7 +141,7 @@ begin
   return a != 0 & a = b;
 end;
 
--- MESSAGE HELPERS
+-- MESSAGE PROCEDURES
 
 procedure clear_write(var w: write_t);
 begin
