@@ -1,0 +1,36 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, hold at the fast corner once clocks are built. "Ideal" means before the clock tree. Each record is in this folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 12 10 10 10 9 8 15
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``first_synthesis``
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - part 18,767 cells, top 23,672 cells
+   * - ``partition_placement``
+     - part
+     - global route
+     - +1.323 (ideal)
+     - 0
+     - -0.509 (ideal)
+     - 0
+     - n/a
+     - 1734.72 x 1239.84 um core, 53.4%
