@@ -8,13 +8,12 @@ if {$mode eq "func"} {
     create_clock -name smp_clk -period $clock_period(func,smp_clk) [get_ports smp_clk]
     create_clock -name pclk -period $clock_period(func,pclk) [get_ports pclk]
 
-    # Functional mode: the clock muxes pass their own clocks, so that clk
-    # reaches only its own domain. test_mode stays free for the reset bypass.
-    set_case_analysis 0 [get_pins $smp_clock_mux/S]
-    # Same for the pclk domain.
-    set_case_analysis 0 [get_pins $pclk_clock_mux/S]
-    # Same for the sym_clk domain, whose mux follows the divider.
-    set_case_analysis 0 [get_pins $sym_clock_mux/S]
+    # Functional mode: test_mode is low, so the clock muxes pass their own
+    # clocks, the resets come from their synchronizers and the scan outputs
+    # do not reach the symbol pins.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode: every scan flop takes its functional input.
+    set_case_analysis 0 [get_ports scan_en]
 
     # Divided clock on the mux after the divider register. On the register's
     # own output it stops the clock tree builder.
@@ -27,6 +26,10 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
     # Every scan flop shifts throughout this mode.
     set_case_analysis 1 [get_ports scan_en]
+
+    # The sym_clk pin carries clk itself in this mode, forwarded like the
+    # divided clock in functional mode.
+    create_generated_clock -name sym_clk_out -source [get_ports clk] -divide_by 1 [get_ports sym_clk]
 }
 
 foreach clock [array names clock_period $mode,*] {
@@ -36,8 +39,10 @@ foreach clock [array names clock_period $mode,*] {
 }
 if {$mode eq "func"} {
     set_clock_uncertainty -setup [setup_uncertainty $clock_period(func,sym_clk)] [get_clocks sym_clk_out]
-    set_clock_uncertainty -hold $hold_uncertainty [get_clocks sym_clk_out]
+} else {
+    set_clock_uncertainty -setup [setup_uncertainty $clock_period(shift,clk)] [get_clocks sym_clk_out]
 }
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks sym_clk_out]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -74,20 +79,28 @@ if {$mode eq "func"} {
 
 # SHIFT PORTS
 if {$mode eq "shift"} {
-    set timed_inputs [concat $sample_inputs $apb_inputs $outside_clock_ports rst_n presetn]
+    set timed_inputs [concat $sample_inputs $apb_inputs $outside_clock_ports]
     lassign $shift_input clock low high
     set_input_delay -clock $clock -min $low [get_ports $timed_inputs]
     set_input_delay -clock $clock -max $high [get_ports $timed_inputs]
 
     lassign $shift_output clock low high
-    set_output_delay -clock $clock -min $low [all_outputs]
-    set_output_delay -clock $clock -max $high [all_outputs]
+    set shift_outputs {}
+    foreach port [all_outputs] {
+        if {[get_full_name $port] ne "sym_clk"} {
+            lappend shift_outputs $port
+        }
+    }
+    set_output_delay -clock $clock -min $low $shift_outputs
+    set_output_delay -clock $clock -max $high $shift_outputs
 }
 
 # RESETS AND STATIC INPUTS
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 if {$mode eq "func"} {
-    set_input_delay -clock clk 0.0 [get_ports {rst_n test_mode scan_en}]
     set_input_delay -clock pclk 0.0 [get_ports presetn]
+} else {
+    set_input_delay -clock clk 0.0 [get_ports presetn]
 }
 
 # rst_n asserts asynchronously and is released through a synchronizer in each
@@ -102,18 +115,6 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports presetn]
 # No hold check on the asynchronous APB reset.
 set_false_path -hold -from [get_ports presetn]
 
-if {$mode eq "func"} {
-    # test_mode is static in functional use and changes only while the clocks
-    # are stopped. Its reset bypass must settle within half a shift period.
-    set_max_delay -ignore_clock_latency $static_bound -from [get_ports test_mode]
-    # No hold check on a static input.
-    set_false_path -hold -from [get_ports test_mode]
-    # scan_en is low in functional use and changes between shift and capture
-    # with a shift period to spare. Its tree must settle within half of it.
-    set_max_delay -ignore_clock_latency $static_bound -from [get_ports scan_en]
-    # No hold check on a static input.
-    set_false_path -hold -from [get_ports scan_en]
-}
 
 # CROSSINGS
 if {$mode eq "func"} {
