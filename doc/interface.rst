@@ -129,7 +129,8 @@ When requests meet:
 * Arrival claim and reserve in the same cycle: the arrival gets the first free slot and the reserve the next one. With one free slot left, the arrival gets it and the reserve returns "none".
 * An arrival with no free slot is dropped and counted in ``ARRIVAL_DROPS``.
 * A handoff whose link names a slot that is not staged frees the old slot, does nothing else and counts in ``LINK_ERRORS``. The linked slot turns live in the cycle that its first handed word is sent to its partition, and it is checked for the staged state in that cycle.
-* A release or handoff report for a slot that is no longer live frees nothing.
+* The allocator acts on a release or handoff report only while the slot has a reload outstanding. The mark is set when a ``CMD`` reload for the live slot is sent to its partition, and cleared when the allocator takes a report for the slot or the slot is freed by ``free``. A report for a slot without the mark frees nothing, sends no handed words and is not counted in ``LINK_ERRORS``. A report that reaches the allocator in the same cycle as ``free`` is taken.
+* A slot's bit on ``rec_live`` rises only in the cycle in which its arrival header, activation or first handoff word enters the top's boundary register toward its partition, so the partition sees the live bit and the word in the same cycle.
 * On a partition's record port an arrival header goes first, then a handoff word. Activations, host record accesses and boundary requests wait for a cycle in which the port carries neither.
 * A release or handoff and a claim in the same cycle: the claim is taken from the map before the release, so a slot freed in this cycle is claimed at the earliest in the next.
 * ``free`` on a live slot stops it at its next block: the lane serves a block only if the slot is live at the block's start.
@@ -173,7 +174,7 @@ Cycles                 Owner
                        filter, host
 =====================  ==================================================================
 
-A record is written back only if it was served in its block. Words 5 to 7 are written only as far as ``TAPS`` needs them (5 and 6 at three taps), and word 0 only when a header rewrite was applied. A record that is released or handed over is not written back.
+A record is written back only if it was served in its block and no arrival header, activation or handoff word for it has been in the partition's input register since cycle 0 of that block. Each word of a write-back is written only in a cycle in which the slot's live bit, as held in the partition's input register, is set. Words 5 to 7 are written only as far as ``TAPS`` needs them (5 and 6 at three taps), and word 0 only when a header rewrite was applied. A record that is released or handed over is not written back.
 
 At the start of block ``b`` the lane serves record ``b`` only if all of these hold:
 
@@ -183,7 +184,7 @@ At the start of block ``b`` the lane serves record ``b`` only if all of these ho
 
 Otherwise it is held: nothing is read from the ring, no state changes and nothing is written back. A held new record is served in a later frame. The lag rule keeps every sample that a block reads written and not yet overwritten: a block reads 64 sample times while 8 arrive, and the ring keeps 256. A user's lag then stays fixed from frame to frame, between 64 and 255 sample times.
 
-The lane keeps, per record, a fresh flag, set by an arrival header or an activation and cleared when the record is first served or a handoff word arrives for it. A fresh record is initialised from its header when served, as below. The loop filter then writes its rate words, so they hold valid values by its next fetch.
+The lane keeps, per record, a fresh flag, set by an arrival header or an activation and cleared when the record is first served or when either handoff word for it enters the partition's input register. A fresh record is initialised from its header when served, as below. The loop filter then writes its rate words, so they hold valid values by its next fetch.
 
 Despreading
 -----------
@@ -217,7 +218,7 @@ Its writes reach the bank within one block, well before the record's next fetch 
 Boundary requests, handoff and release
 --------------------------------------
 
-A boundary request names a live slot and is held in the partition until the end of the first block of that record that ends after the request enters the partition, served or held, when the lane applies it. That is the current block if the request arrives during it. A request to a slot whose live bit is clear in cycle 0 of the next block is dropped. A later request of either kind replaces an unapplied one for the same record, and a new header rewrite anywhere in the lane replaces the lane's pending rewrite.
+A boundary request names a live slot and is held in the partition until the end of the first block of that record that ends after the request enters the partition, when the lane applies it. That is the current block if the request arrives during it. A reload is applied only at the end of a block ``b`` that the lane began with the record's current state: the record's live bit was set in cycle 0 of the block, and no arrival header, handoff word or activation for the record was in the partition's input register from cycle 0 of block ``b - 1`` to cycle 0 of block ``b + 1``, nor still queued at cycle 0 of block ``b - 1``. At the end of any other block the reload stays pending for the record's next block. The handed state of a held block is its state at the start of the block, which for a fresh record is its initial state from the header. A request to a slot whose live bit is clear in cycle 0 of the next block is dropped. A later request of either kind replaces an unapplied one for the same record, and a new header rewrite anywhere in the lane replaces the lane's pending rewrite. An arrival header, activation or handoff word for a record drops the record's pending reload, the lane's pending header rewrite if it names the record, and every word of the record's write-back not yet written, from the cycle in which it is in the partition's input register. A request that enters the partition after it is kept.
 
 * Reload with a link: the old slot's state (words 3 and 4 after the block, or at its start for a held block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat, and its lag stays in the window. Its first report has the partial bit set.
 * Reload with a null link: the old slot is released. The release report carries words 3 and 4 as well, and the top ignores them.
@@ -334,3 +335,19 @@ Port                   Dir   Function
 =====================  ====  ===================================================================
 
 The top sends a host write or read only when the previous one is done. ``pq_ready`` comes from a register of the top, and a report is taken in a cycle in which ``pq_valid`` and ``pq_ready`` are both high. The partition shows its next report, or ``pq_valid`` low, from the second cycle after, so the top never acknowledges a partition in two consecutive cycles. Boundary reports leave in cycle 2 (lane 0) and cycle 3 (lane 1) of the next block. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
+
+Model checking
+--------------
+
+The slot and record protocol is model-checked in Murphi (``make model``, outside CI) by two models, each at the smallest size at which requests collide. The message model holds three slots over two lanes with the top's claim register and the partition's input register as channels. The sequencer model follows one lane cycle by cycle with the bank schedule scaled down (blocks of eight cycles with one fetch, one write-back and six external cycles, which keeps three external cycles in four and each record's write-back ahead of its next fetch). They check ownership (one user per slot, no arrival into a staged slot), data (a served block uses its user's latest header and state), order (handed words land before the replacement is served, loop writes before the next fetch) and queue bounds.
+
+As first written, this specification let a user's record be lost or corrupted in six orderings, and the models fail on each with its rule switched off:
+
+* A reload of a record that has never been served handed over stale bank words. A reload is now applied only at the end of a block that began with the record's current state, and the handed state of a held block is its state at the start of the block.
+* A slot turned live in the partition before its activation arrived. The top raises ``rec_live`` in the cycle that the slot's arrival header, activation or first handoff word enters its boundary register.
+* A handed-over record that was still fresh was initialised from its header. A handoff word clears the fresh flag.
+* A reload or rewrite still pending when the host freed a slot was applied to the slot's next user. An arrival header, activation or handoff word for a record drops that record's pending reload, the lane's pending rewrite if it is for that record, and the record's pending write-back.
+* A boundary report that crossed a ``free`` freed the slot's next user. The allocator acts on a report only for a live slot with a reload outstanding, marked by ``CMD`` reload and cleared by the report, ``free`` or a release.
+* A record freed in the last cycle of its block was written back into the slot after it was reserved again. The lane writes a record back only while its live bit is set.
+
+The models bound each run to three ``CMD`` writes and two arrivals, model one partition, and leave out host reads, the directory, words 5 to 7 and the counters. They prove no liveness, because rumur's liveness search ran far past five minutes. They also differ from the RTL in three choices, which therefore rest on the unit testbenches and the top-level testbench alone: the models take a reload and a rewrite as independent, where the RTL lets either replace the other; they let a rewrite wait for a served block, where the RTL applies it after a held block too; and they let a reload of a fresh record wait for its first served block, where the RTL defers a reload until the end of a block that began with the record's current state.

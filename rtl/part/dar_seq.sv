@@ -378,6 +378,7 @@ module dar_seq
 
   // SAMPLE PIPELINE CONTROL
   logic       srv;
+  logic       start_ok;                         // block began live on a current fetch
   logic       par0;
   logic       zero_sums;
   logic [4:0] act_sr;
@@ -386,6 +387,7 @@ module dar_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       srv <= 1'b0;
+      start_ok <= 1'b0;
       par0 <= 1'b0;
       zero_sums <= 1'b0;
       act_sr <= '0;
@@ -397,6 +399,7 @@ module dar_seq
     end else begin
       if (blk_start) begin
         srv <= serve;
+        start_ok <= live[blk] && !blocked;
         par0 <= blk[0];
         zero_sums <= fresh_b || !fb_valid_sums;
       end
@@ -455,24 +458,43 @@ module dar_seq
   logic [7:0]      rl_v_n;
   logic            rw_v_n;
   logic            live_prev;
+  logic            hit_prev;
+  logic            hit_rw;
+  logic            clean_prev;
   logic            rl_apply;
   logic            rw_apply;
   logic            req_mine;
 
+  // A reload waits for the record's next block if this one began without a current fetch or saw a new user
+  // arrive, because the lane then holds the state of another user.
   assign live_prev = live[rec_prev];
-  assign rl_apply = blk_start && rl_v[rec_prev] && live_prev;
-  assign rw_apply = blk_start && rw_v && (rw_rec == rec_prev) && live_prev;
+  assign hit_prev = hit && (hit_rec == rec_prev);
+  assign hit_rw = hit && (hit_rec == rw_rec);
+  assign clean_prev = start_ok && !wsf_q[rec_prev] && !hit_prev;
+  assign rl_apply = blk_start && rl_v[rec_prev] && live_prev && clean_prev;
+  assign rw_apply = blk_start && rw_v && (rw_rec == rec_prev) && live_prev && !hit_rw;
   assign req_mine = in_req_valid && mine;
 
   always_comb begin
     rl_v_n = rl_v;
     rw_v_n = rw_v;
     if (blk_start) begin
-      rl_v_n[rec_prev] = 1'b0;
+      if (!live_prev || clean_prev) begin
+        rl_v_n[rec_prev] = 1'b0;
+      end
       if (rw_rec == rec_prev) begin
         rw_v_n = 1'b0;
       end
     end
+
+    // new user of the record
+    if (hit) begin
+      rl_v_n[hit_rec] = 1'b0;
+      if (hit_rw) begin
+        rw_v_n = 1'b0;
+      end
+    end
+
     if (req_mine) begin
       if (in_req_kind == 1'b0) begin
         rl_v_n[hit_rec] = 1'b1;
@@ -514,6 +536,11 @@ module dar_seq
   logic        wb_hdr_v;
   logic [2:0]  wb_rec;
   logic [27:0] wb_hdr;
+  logic        wb_hit;
+  logic        wb_live;
+
+  assign wb_hit = hit && (hit_rec == wb_rec);
+  assign wb_live = live[wb_rec] && !wb_hit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -524,10 +551,13 @@ module dar_seq
       rep_rec <= '0;
     end else begin
       if (blk_start) begin
-        wb_state <= srv && !rl_apply;
+        wb_state <= srv && clean_prev && !rl_apply;
         wb_hdr_v <= rw_apply;
         wb_rec <= rec_prev;
         rep_rec <= rec_prev;
+      end else if (wb_hit) begin
+        wb_state <= 1'b0;
+        wb_hdr_v <= 1'b0;
       end
       if (rl_apply) begin
         rep_pend <= 1'b1;
@@ -605,7 +635,7 @@ module dar_seq
       if (!cyc[5]) begin
         bank_en = 1'b1;
         port_fetch = 1'b1;
-      end else if (wb_go) begin
+      end else if (wb_go && wb_live) begin
         bank_en = 1'b1;
         bank_we = 1'b1;
         bank_addr = {wb_rec, wb_word};

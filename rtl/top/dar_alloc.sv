@@ -20,8 +20,11 @@ module dar_alloc
   input  logic [5:0]        act_slot,
   input  logic              handoff_go,
   input  logic [5:0]        handoff_slot,
+  input  logic              ask_go,
+  input  logic [5:0]        ask_slot,
   input  logic [3:0]        rel_valid,
   input  logic [3:0][3:0]   rel_slot,
+  output logic [3:0]        rel_taken,
 
   // MAP
   output logic [63:0][1:0]  slot_map,
@@ -50,6 +53,7 @@ module dar_alloc
   assign res_slot = arr_valid ? second : first;
 
   // MAP UPDATE
+  logic [63:0] asked;                          // reload outstanding
   logic [63:0] claim_arrival;
   logic [63:0] claim_reserve;
   logic [63:0] release_hit;
@@ -63,7 +67,7 @@ module dar_alloc
     for (int k = 0; k < 64; k++) begin
       claim_arrival[k] = claim_ok && first == 6'(k);
       claim_reserve[k] = res_go && res_ok && res_slot == 6'(k);
-      release_hit[k] = rel_valid[k / 16] && rel_slot[k / 16] == 4'(k % 16) && slot_map[k] == SLOT_LIVE;
+      release_hit[k] = rel_valid[k / 16] && rel_slot[k / 16] == 4'(k % 16) && asked[k];
       free_hit[k] = free_go && free_slot == 6'(k);
       live_hit[k] = (act_go && act_slot == 6'(k)) || (handoff_go && handoff_slot == 6'(k));
 
@@ -76,6 +80,25 @@ module dar_alloc
       // Written out apart from map_next to keep the search input shallow. A live_hit only ever meets a staged slot.
       free_next[k] = !claim_arrival[k] && !claim_reserve[k] && (slot_map[k] == SLOT_FREE || release_hit[k] || free_hit[k]);
       live_next[k] = map_next[k] == SLOT_LIVE;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      rel_taken[p] = |release_hit[16 * p +: 16];
+    end
+  end
+
+  // RELOAD MARKS
+  // A boundary report is acted on only while its slot has a reload outstanding, so that a late report never
+  // frees the slot of a new user. The mark is set on a live slot and cleared on every way out of live.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      asked <= '0;
+    end else begin
+      for (int k = 0; k < 64; k++) begin
+        asked[k] <= (asked[k] || (ask_go && ask_slot == 6'(k))) && !release_hit[k] && !free_hit[k];
+      end
     end
   end
 
@@ -139,11 +162,17 @@ module dar_alloc
 
   assign lane_en = lane_live;
 
+  logic [63:0] live_slots;
+
   always_comb begin
     for (int k = 0; k < 64; k++) begin
-      rec_live[k / 16][k % 16] = slot_map[k] == SLOT_LIVE;
+      live_slots[k] = slot_map[k] == SLOT_LIVE;
+      rec_live[k / 16][k % 16] = live_slots[k];
     end
   end
+
+  a_asked_live: assert property (@(posedge clk) disable iff (!rst_n)
+    (asked & ~live_slots) == '0);
 
   // SLOT COUNTS
   logic [7:0][3:0] group_free;

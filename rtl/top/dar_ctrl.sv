@@ -95,8 +95,11 @@ module dar_ctrl (
   logic [5:0] act_slot;
   logic handoff_go;
   logic [5:0] handoff_slot;
+  logic ask_go;
+  logic [5:0] ask_slot;
   logic [3:0] rel_valid;
   logic [3:0][3:0] rel_slot;
+  logic [3:0] rel_taken;
   logic [63:0][1:0] slot_map;
   logic [6:0] free_count;
   logic [6:0] live_count;
@@ -116,8 +119,11 @@ module dar_ctrl (
     .act_slot     (act_slot),
     .handoff_go   (handoff_go),
     .handoff_slot (handoff_slot),
+    .ask_go       (ask_go),
+    .ask_slot     (ask_slot),
     .rel_valid    (rel_valid),
     .rel_slot     (rel_slot),
+    .rel_taken    (rel_taken),
     .slot_map     (slot_map),
     .rec_live     (rec_live),
     .lane_en      (lane_en),
@@ -239,8 +245,11 @@ module dar_ctrl (
     .act_slot      (act_slot),
     .handoff_go    (handoff_go),
     .handoff_slot  (handoff_slot),
+    .ask_go        (ask_go),
+    .ask_slot      (ask_slot),
     .rel_valid     (rel_valid),
     .rel_slot      (rel_slot),
+    .rel_taken     (rel_taken),
     .link_error    (link_error),
     .rec_wr_valid  (rec_wr_valid),
     .rec_wr_kind   (rec_wr_kind),

@@ -28,8 +28,11 @@ module dar_recport
   output logic [5:0]        act_slot,
   output logic              handoff_go,
   output logic [5:0]        handoff_slot,
+  output logic              ask_go,
+  output logic [5:0]        ask_slot,
   output logic [3:0]        rel_valid,
   output logic [3:0][3:0]   rel_slot,
+  input  logic [3:0]        rel_taken,
   output logic              link_error,
 
   // PARTITIONS
@@ -64,12 +67,14 @@ module dar_recport
   // takes at most three cycles per handoff, so two entries are enough.
   logic [3:0][1:0][5:0] queue_link;
   logic [3:0][1:0][127:0] queue_state;
+  logic [3:0][1:0] queue_ok;                   // allocator took the report
   logic [3:0] queue_wr;
   logic [3:0] queue_rd;
   logic [3:0][1:0] queue_count;
   logic [3:0] queue_push;
   logic [3:0] queue_pop;
   logic [3:0] queue_busy;
+  logic [3:0] pushed;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -83,6 +88,20 @@ module dar_recport
       if (queue_push[p]) begin
         queue_link[p][queue_wr[p]] <= rec_rep_link[p][5:0];
         queue_state[p][queue_wr[p]] <= rec_rep_state[p];
+      end
+    end
+  end
+
+  // The allocator's verdict on a report is written into its queue entry one cycle after the push, to keep the
+  // slot lookup off the path from the partition.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed <= 4'd0;
+      queue_ok <= '0;
+    end else begin
+      pushed <= queue_push;
+      for (int p = 0; p < 4; p++) begin
+        if (pushed[p]) queue_ok[p][!queue_wr[p]] <= rel_taken[p];
       end
     end
   end
@@ -108,7 +127,9 @@ module dar_recport
   logic [3:0] arrival_to;
   logic [1:0] source;
   logic load;
+  logic load_ok;
   logic current_valid;
+  logic current_ok;
   logic [5:0] current_link;
   logic [127:0] current_state;
   logic second_word;
@@ -146,25 +167,33 @@ module dar_recport
     end
   end
 
+  // head pushed in the last cycle
+  always_comb begin
+    load_ok = queue_ok[source][queue_rd[source]];
+    if (pushed[source] && queue_rd[source] != queue_wr[source]) load_ok = rel_taken[source];
+  end
+
   assign link_staged = slot_map[current_link] == SLOT_STAGED;
   assign handoff_dest = current_link[5:4];
 
   // The link is checked when its first word is due. The slot turns live with that word, not before, so that the
   // partition never serves it ahead of the handed state.
-  assign handoff_want = current_valid && (second_word || link_staged);
+  assign handoff_want = current_valid && current_ok && (second_word || link_staged);
   assign handoff_send = handoff_want && !arrival_to[handoff_dest];
   assign handoff_go = handoff_send && !second_word;
   assign handoff_slot = current_link;
-  assign link_error = current_valid && !second_word && !link_staged;
+  assign link_error = current_valid && current_ok && !second_word && !link_staged;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
+      current_ok <= 1'b0;
       second_word <= 1'b0;
     end else begin
       if (load) begin
         current_valid <= 1'b1;
-      end else if ((handoff_send && second_word) || link_error) begin
+        current_ok <= load_ok;
+      end else if ((handoff_send && second_word) || link_error || !current_ok) begin
         current_valid <= 1'b0;
       end
       if (handoff_send) second_word <= !second_word;
@@ -180,6 +209,8 @@ module dar_recport
   assign op_grant = op_any && !arrival_to[op_dest] && !(handoff_want && handoff_dest == op_dest);
   assign act_go = op_grant && op_wr && op_wr_kind == WR_ACTIVATE;
   assign act_slot = op_slot;
+  assign ask_go = op_grant && op_req && !op_req_kind;
+  assign ask_slot = op_slot;
 
   // BOUNDARY REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin

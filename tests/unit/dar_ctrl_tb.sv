@@ -403,6 +403,8 @@ module dar_ctrl_tb;
             $sformatf("first header %h", writes[index].data));
       check(writes[index + 1].data == {36'd0, 3'd2, 6'(slot_b), 19'h54321},
             $sformatf("second header %h", writes[index + 1].data));
+      check(live_rise[slot_a] == writes[index].cycle && live_rise[slot_b] == writes[index + 1].cycle,
+            "live bits with the arrival headers");
     end
     check(map_state(0) == SLOT_LIVE && map_state(1) == SLOT_LIVE, "both arrivals live");
     check(lane_en[0][0] && rec_live[0][1:0] == 2'b11, "lane enable and live bits");
@@ -436,6 +438,7 @@ module dar_ctrl_tb;
     wr(R_CMD, 32'h0000_0000);
     rd_check(R_RESULT, 32'h44, "reserve slot 4");
     state = {64'hFEED_0004_0000_0004, 64'hBEEF_0003_0000_0003};
+    wr(R_CMD, 32'h0044_0103);
     mark = cycle;
     report_boundary(0, 4'd1, 7'h44, state);
     clocks(8);
@@ -451,6 +454,7 @@ module dar_ctrl_tb;
       check(live_rise[4] == writes[index].cycle, "linked slot live with its first word");
     end
     // staged slot 3 in partition 0 from slot 4, with an arrival to partition 0 meeting the first word
+    wr(R_CMD, 32'h0043_0403);
     mark = cycle;
     arr_header = 28'h0000111;
     fork
@@ -467,6 +471,7 @@ module dar_ctrl_tb;
     check(count_writes(mark, WR_ARRIVAL) == 1, "arrival header sent");
     check(map_state(3) == SLOT_LIVE && map_state(4) == SLOT_FREE, "slot 3 live, slot 4 freed");
     // link to a slot that is not staged
+    wr(R_CMD, 32'h0050_0303);
     mark = cycle;
     report_boundary(0, 4'd3, 7'h50, state);
     clocks(8);
@@ -474,6 +479,7 @@ module dar_ctrl_tb;
     check(map_state(3) == SLOT_FREE && map_state(16) == SLOT_FREE, "old slot freed, link untouched");
     rd_check(R_LINK_ERRORS, 32'd1, "LINK_ERRORS");
     // release
+    wr(R_CMD, 32'h0000_0203);
     report_boundary(0, 4'd2, 7'h00, state);
     clocks(4);
     check(map_state(2) == SLOT_FREE, "release frees the slot");
@@ -518,6 +524,90 @@ module dar_ctrl_tb;
     end
   endtask
 
+  // Claims slot 2, the lowest free slot, for a new user, and waits until it is live.
+  task automatic claim_slot_2();
+    @(posedge clk) #1;
+    arr_drive = 1'b1;
+    arr_header = 28'h0000222;
+    @(posedge clk) #1;
+    arr_drive = 1'b0;
+    clocks(2);
+    check(map_state(2) == SLOT_LIVE, "arrival claims slot 2");
+  endtask
+
+  // A report that reaches the allocator after its slot was freed, at an offset from the free, with an arrival
+  // claiming the slot again in the cycle after the free.
+  task automatic stale_report(input int offset, input logic [6:0] link);
+    string what;
+    what = $sformatf("report %0d cycles after the free, link %02h", offset, link);
+    claim_slot_2();
+    wr(R_CMD, 32'(link) << 16 | 32'h0000_0203);
+    mark = cycle;
+    fork
+      wr(R_CMD, 32'h0000_0202);
+      begin
+        wait (u_dut.u_regs.free_go === 1'b1);
+        #1;
+        fork
+          begin
+            repeat (offset) @(posedge clk) #1;
+            rec_rep_valid[0] = 1'b1;
+            rec_rep_slot[0] = 4'd2;
+            rec_rep_link[0] = link;
+            rec_rep_state[0] = {64'h4444, 64'h3333};
+            @(posedge clk) #1;
+            rec_rep_valid[0] = 1'b0;
+          end
+          begin
+            @(posedge clk) #1;
+            arr_drive = 1'b1;
+            @(posedge clk) #1;
+            arr_drive = 1'b0;
+          end
+        join
+      end
+    join
+    clocks(8);
+    check(map_state(2) == SLOT_LIVE, {"new user of slot 2 kept, ", what});
+    check(count_writes(mark, WR_HANDOFF) == 0, {"no handoff, ", what});
+    check(link[6] == 1'b0 || map_state(int'(link[5:0])) == SLOT_STAGED, {"link still staged, ", what});
+    wr(R_CMD, 32'h0000_0202);
+  endtask
+
+  task automatic test_stale_reports();
+    rd_check(R_SLOT_MAP0, 32'h0000_000A, "slots 0 and 1 live before the stale reports");
+    wr(R_CMD, 32'h0000_0000);
+    rd_check(R_RESULT, 32'h42, "reserve slot 2");
+    wr(R_CMD, 32'h0000_0000);
+    rd_check(R_RESULT, 32'h43, "reserve slot 3 as a link");
+    wr(R_CMD, 32'h0000_0202);
+    for (int offset = 0; offset < 4; offset++) begin
+      stale_report(offset, 7'h00);
+      stale_report(offset, 7'h43);
+    end
+
+    // a report with no reload asked for
+    claim_slot_2();
+    mark = cycle;
+    report_boundary(0, 4'd2, 7'h43, '0);
+    clocks(8);
+    check(map_state(2) == SLOT_LIVE && map_state(3) == SLOT_STAGED, "report with no reload ignored");
+    check(count_writes(mark, WR_HANDOFF) == 0, "no handoff without a reload");
+
+    // a second report after the first was taken and the slot claimed again
+    wr(R_CMD, 32'h0000_0203);
+    report_boundary(0, 4'd2, 7'h00, '0);
+    clocks(4);
+    check(map_state(2) == SLOT_FREE, "release taken");
+    claim_slot_2();
+    report_boundary(0, 4'd2, 7'h00, '0);
+    clocks(4);
+    check(map_state(2) == SLOT_LIVE, "repeated report ignored");
+    wr(R_CMD, 32'h0000_0202);
+    wr(R_CMD, 32'h0000_0302);
+    rd_check(R_SLOT_MAP0, 32'h0000_000A, "slots 0 and 1 live after the stale reports");
+  endtask
+
   task automatic test_full_map();
     int claimed;
     // fill every slot with arrivals, one a cycle
@@ -556,6 +646,9 @@ module dar_ctrl_tb;
     for (int i = 5; i < 9; i++) begin
       wr(R_CMD, 32'h0000_0000);
       rd_check(R_RESULT, 32'h40 | 32'(i), "reserve a handoff target");
+    end
+    for (int p = 0; p < 4; p++) begin
+      wr(R_CMD, 32'(7'h40 | 7'(5 + p)) << 16 | 32'(16 * p) << 8 | 32'd3);
     end
     mark = cycle;
     @(posedge clk) #1;
@@ -698,6 +791,7 @@ module dar_ctrl_tb;
     test_arrival_meets_reserve();
     test_handoff();
     test_record_access();
+    test_stale_reports();
     test_full_map();
     test_handoff_burst();
     test_saturation();

@@ -1,4 +1,7 @@
 rtl/dar_pkg.sv
+rtl/kit/ihp/dar_clk_gate.sv
+rtl/kit/ihp/dar_ram_bank.sv
+rtl/kit/ihp/dar_ram_ring.sv
 rtl/part/dar_lane.sv
 rtl/part/dar_seq.sv
 rtl/part/dar_loop.sv

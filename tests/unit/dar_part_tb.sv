@@ -99,11 +99,13 @@ module dar_part_tb;
   } rec_t;
 
   rec_t rec [NSLOT];
+  bit   asked [NSLOT];                          // reload outstanding
   logic [31:0] expect_q [NSLOT][$];
   logic [31:0] got_q [NSLOT][$];
   int errors = 0;
   int served_blocks = 0;
   int handoffs = 0;
+  int reads_checked = 0;
 
   // MODEL ARITHMETIC
   function automatic logic [17:0] mag18(logic [17:0] x);
@@ -263,10 +265,10 @@ module dar_part_tb;
 
   // STIMULUS QUEUE
   typedef struct {
-    int          kind;                          // 0..3 record write kinds, 4 read, 5 reload, 6 rewrite
+    int          kind;                          // 0..3 record write kinds, 4 read, 5 reload, 6 rewrite, 7 free
     int          slot;
     int          word;
-    logic [63:0] data;
+    logic [63:0] data;                          // write data, or the expected data of a read
     int          link;
   } op_t;
 
@@ -275,6 +277,8 @@ module dar_part_tb;
   int  wait_done = 0;
   int  skip = 0;
   int  pending_live [NSLOT];
+  bit  read_open = 0;
+  op_t read_op;
 
   function automatic logic [27:0] header(int sub, int start, int oct, int code, int sel);
     return {3'(sel), 6'(code), 3'(oct), 5'd0, 8'(start), 3'(sub)};
@@ -324,13 +328,29 @@ module dar_part_tb;
       // boundary reports: model the allocator for handoffs
       if (rec_rep_valid) begin
         int os;
+        logic [127:0] state;
         os = int'(rec_rep_slot);
+        if ($test$plusargs("trace")) begin
+          $display("%0d report slot %0d link %02h", cur, os, rec_rep_link);
+        end
+        if (!asked[os]) begin
+          $display("%0d: boundary report for slot %0d with no reload outstanding", cur, os);
+          errors++;
+        end
+        asked[os] = 0;
         rec[os].live = 0;
-        if (rec_rep_state !== {9'd0, rec[os].prev, rec[os].frac, rec[os].chips, rec[os].g2, rec[os].g1,
-                               8'd0, rec[os].symbols, 6'd0, 1'b1, 1'b0, rec[os].tidx, rec[os].phase}) begin
-          $display("slot %0d: handoff state %032h differs from the model", os, rec_rep_state);
-          $display("  model %032h", {9'd0, rec[os].prev, rec[os].frac, rec[os].chips, rec[os].g2, rec[os].g1,
-                               8'd0, rec[os].symbols, 6'd0, 1'b1, 1'b0, rec[os].tidx, rec[os].phase});
+
+        // a record never served hands its initial state
+        if (rec[os].fresh) begin
+          state = {9'd0, 1'b0, 24'd0, 10'd0, rec[os].hdr[24:19], 4'hF, 10'h3FF,
+                   8'd0, 8'd0, 6'd0, 1'b1, 1'b0, rec[os].hdr[10:3], rec[os].hdr[18:16], 29'd0};
+        end else begin
+          state = {9'd0, rec[os].prev, rec[os].frac, rec[os].chips, rec[os].g2, rec[os].g1,
+                   8'd0, rec[os].symbols, 6'd0, 1'b1, 1'b0, rec[os].tidx, rec[os].phase};
+        end
+        if (rec_rep_state !== state) begin
+          $display("%0d: slot %0d: handoff state %032h differs from the model", cur, os, rec_rep_state);
+          $display("  model %032h", state);
           errors++;
         end
         if (rec_rep_link[6]) begin
@@ -380,10 +400,23 @@ module dar_part_tb;
     rec_req_valid <= 1'b0;
     if (rec_host_done) begin
       wait_done = 0;
+      if (read_open) begin
+        read_open = 0;
+        reads_checked++;
+        if (rec_rd_data !== read_op.data) begin
+          $display("%0d: slot %0d word %0d reads %016h, expected %016h", cur, read_op.slot, read_op.word,
+                   rec_rd_data, read_op.data);
+          errors++;
+        end
+      end
     end
     if (rst_n && wait_done == 0 && ops.size() > 0 && ops[0].kind >= 0) begin
       op_t o;
       o = ops.pop_front();
+      if ($test$plusargs("trace")) begin
+        $display("%0d op %0d slot %0d word %0d at block %0d cycle %0d", cur, o.kind, o.slot, o.word,
+                 dut.cnt[8:6], dut.cnt[5:0]);
+      end
       rec_wr_slot <= 4'(o.slot);
       rec_wr_word <= 3'(o.word);
       rec_wr_data <= o.data;
@@ -392,18 +425,33 @@ module dar_part_tb;
           rec_wr_valid <= 1'b1;
           rec_wr_kind <= 2'(o.kind);
         end
-        4: rec_rd_valid <= 1'b1;
-        default: begin
+        4: begin
+          rec_rd_valid <= 1'b1;
+          read_open = 1;
+          read_op = o;
+        end
+        5, 6: begin
           rec_req_valid <= 1'b1;
           rec_req_kind <= (o.kind == 6);
           rec_req_link <= 7'(o.link);
         end
+        default: ;
       endcase
       if (o.kind == 2 || o.kind == 4) begin
         wait_done = 1;
       end
       if (o.kind == 0 || o.kind == 1 || o.kind == 3) begin
         rec[o.slot].last_write = cur + 2;
+      end
+
+      // reload outstanding as the allocator marks it
+      if (o.kind == 5) begin
+        asked[o.slot] = 1;
+      end else if (o.kind != 2 && o.kind != 4) begin
+        asked[o.slot] = 0;
+      end
+      if (o.kind == 7) begin
+        rec[o.slot].live = 0;
       end
       if (o.kind == 0) begin
         rec[o.slot].hdr = o.data[27:0];
@@ -459,6 +507,155 @@ module dar_part_tb;
     end
   end
 
+  // DIRECTED STIMULUS
+  function automatic op_t make_op(int kind, int slot, int word, logic [63:0] data, int link);
+    op_t n;
+    n.kind = kind;
+    n.slot = slot;
+    n.word = word;
+    n.data = data;
+    n.link = link;
+    return n;
+  endfunction
+
+  // Waits so that the next op reaches the partition's input register in cycle c of block b.
+  task automatic at_block(int b, int c);
+    @(negedge clk);
+    while (int'(dut.cnt) != (64 * b + c - 2 + 512) % 512) @(negedge clk);
+    if (ops.size() != 0 || wait_done != 0) begin
+      $display("%0d: port busy, directed op for block %0d cycle %0d is late", ncyc, b, c);
+      errors++;
+    end
+  endtask
+
+  task automatic stage(int slot, logic [27:0] hdr, logic [31:0] prate, logic [24:0] crate);
+    ops.push_back(make_op(2, slot, 0, 64'(hdr), 0));
+    ops.push_back(make_op(2, slot, 1, {32'd0, prate}, 0));
+    ops.push_back(make_op(2, slot, 2, {39'd0, crate}, 0));
+  endtask
+
+  // Handoff words of a user part way through a symbol.
+  task automatic hand_in(int slot, int tidx, int code);
+    ops.push_back(make_op(1, slot, 3, {8'd0, 8'd5, 6'd0, 1'b1, 1'b0, 8'(tidx), 32'h1234_5678}, 0));
+    ops.push_back(make_op(1, slot, 4, {9'd0, 1'b0, 24'h400000, 10'd17, 6'(code), 4'hF, 10'h155}, 0));
+  endtask
+
+  // DIRECTED CASES
+  // An arrival drops the reload that the slot's previous user left pending.
+  task automatic case_reload_dropped();
+    at_block(4, 10);
+    ops.push_back(make_op(0, 3, 0, 64'(header(1, (t_abs - 100) & 255, 2, 3, 0)), 0));
+    at_block(5, 10);
+    ops.push_back(make_op(5, 3, 0, 64'd0, 0));
+    at_block(6, 10);
+    ops.push_back(make_op(7, 3, 0, 64'd0, 0));
+    at_block(7, 10);
+    ops.push_back(make_op(0, 3, 0, 64'(header(4, (t_abs - 90) & 255, 1, 35, 0)), 0));
+  endtask
+
+  // An arrival drops the pending header rewrite of the previous user.
+  task automatic case_rewrite_dropped();
+    at_block(5, 10);
+    ops.push_back(make_op(0, 4, 0, 64'(header(3, (t_abs - 100) & 255, 5, 4, 0)), 0));
+    at_block(6, 10);
+    ops.push_back(make_op(6, 4, 0, 64'(header(6, (t_abs - 150) & 255, 0, 44, 2)), 0));
+    at_block(7, 10);
+    ops.push_back(make_op(7, 4, 0, 64'd0, 0));
+    at_block(0, 10);
+    ops.push_back(make_op(0, 4, 0, 64'(header(2, (t_abs - 80) & 255, 7, 36, 0)), 0));
+  endtask
+
+  // An activation drops the write-back of the previous user, with its applied rewrite, from the cycle in which it
+  // enters the partition. The rewritten word 0 is due in cycle 48 of the block.
+  task automatic case_write_back_dropped(int slot, int activation);
+    int r;
+    r = slot % 8;
+    at_block((r + 1) % 8, 10);
+    ops.push_back(make_op(0, slot, 0, 64'(header(7, (t_abs - 100) & 255, 3, slot, 0)), 0));
+    at_block((r + 2) % 8, 10);
+    ops.push_back(make_op(6, slot, 0, 64'(header(0, (t_abs - 120) & 255, 4, 45, 1)), 0));
+    at_block((r + 1) % 8, 3);
+    ops.push_back(make_op(7, slot, 0, 64'd0, 0));
+    stage(slot, header(5, (t_abs - 100) & 255, 6, 37, 0), 32'd0, 25'h0F00000);
+    at_block((r + 1) % 8, activation);
+    ops.push_back(make_op(3, slot, 0, 64'd0, 0));
+  endtask
+
+  // A slot freed in the last cycle of its block keeps the words that the host stages.
+  task automatic case_freed_slot_kept();
+    at_block(2, 10);
+    ops.push_back(make_op(0, 1, 0, 64'(header(4, (t_abs - 100) & 255, 2, 1, 0)), 0));
+    at_block(2, 1);
+    ops.push_back(make_op(7, 1, 0, 64'd0, 0));
+    ops.push_back(make_op(2, 1, 3, 64'hA5A5_0001_5A5A_0003, 0));
+    ops.push_back(make_op(2, 1, 0, 64'h0000_0000_0BAD_0001, 0));
+    at_block(3, 10);
+    ops.push_back(make_op(4, 1, 3, 64'hA5A5_0001_5A5A_0003, 0));
+    ops.push_back(make_op(4, 1, 0, 64'h0000_0000_0BAD_0001, 0));
+  endtask
+
+  // A fresh record held by its lag hands its initial state.
+  task automatic case_fresh_held();
+    stage(14, header(6, 0, 0, 14, 0), 32'd2000, 25'h0F08000);
+    at_block(2, 10);
+    ops.push_back(make_op(0, 9, 0, 64'(header(3, (t_abs + 34) & 255, 6, 9, 0)), 0));
+    at_block(3, 10);
+    ops.push_back(make_op(5, 9, 0, 64'd0, 7'h40 | 14));
+  endtask
+
+  // A reload that meets the record's activation within its block waits for the next block.
+  task automatic case_late_activation();
+    stage(11, header(2, (t_abs - 70) & 255, 1, 11, 0), 32'd0, 25'h0F00000);
+    stage(15, header(2, 0, 0, 15, 0), 32'd0, 25'h0F00000);
+    at_block(3, 5);
+    ops.push_back(make_op(3, 11, 0, 64'd0, 0));
+    at_block(3, 20);
+    ops.push_back(make_op(5, 11, 0, 64'd0, 7'h40 | 15));
+  endtask
+
+  // A reload of a record held for its handoff words waits for the next block.
+  task automatic case_handed_held();
+    stage(0, header(1, 0, 0, 20, 0), 32'd1000, 25'h0F10000);
+    stage(8, header(1, 0, 0, 21, 0), 32'd1000, 25'h0F10000);
+    at_block(7, 40);
+    hand_in(0, (t_abs - 80) & 255, 20);
+    at_block(0, 10);
+    ops.push_back(make_op(5, 0, 0, 64'd0, 7'h40 | 8));
+  endtask
+
+  // Handoff words into a fresh record clear its fresh flag.
+  task automatic case_handoff_clears_fresh();
+    at_block(5, 10);
+    ops.push_back(make_op(0, 12, 0, 64'(header(0, (t_abs - 100) & 255, 2, 12, 0)), 0));
+    at_block(6, 10);
+    ops.push_back(make_op(7, 12, 0, 64'd0, 0));
+    stage(12, header(6, 0, 0, 22, 1), 32'd500, 25'h0F00000);
+    at_block(7, 30);
+    hand_in(12, (t_abs - 90) & 255, 22);
+  endtask
+
+  // Every case by default, one with +case=NAME, or none with +case=none.
+  task automatic directed();
+    string name;
+    if (!$value$plusargs("case=%s", name)) name = "all";
+    if (!(name inside {"all", "none", "reload_dropped", "rewrite_dropped", "write_back_dropped", "freed_slot_kept",
+                       "fresh_held", "late_activation", "handed_held", "handoff_clears_fresh"})) begin
+      $display("unknown case %s", name);
+      errors++;
+    end
+    if (name == "all" || name == "reload_dropped") case_reload_dropped();
+    if (name == "all" || name == "rewrite_dropped") case_rewrite_dropped();
+    if (name == "all" || name == "write_back_dropped") begin
+      case_write_back_dropped(5, 28);
+      case_write_back_dropped(7, 48);
+    end
+    if (name == "all" || name == "freed_slot_kept") case_freed_slot_kept();
+    if (name == "all" || name == "fresh_held") case_fresh_held();
+    if (name == "all" || name == "late_activation") case_late_activation();
+    if (name == "all" || name == "handed_held") case_handed_held();
+    if (name == "all" || name == "handoff_clears_fresh") case_handoff_clears_fresh();
+  endtask
+
   // SCENARIO
   op_t o;
   int arrival_cycle;
@@ -470,6 +667,7 @@ module dar_part_tb;
       rec[s].fresh = 0;
       rec[s].last_write = -1000;
       pending_live[s] = 0;
+      asked[s] = 0;
     end
     if (!$value$plusargs("arrival=%d", arrival_cycle)) arrival_cycle = 1500;
     if (!$value$plusargs("reload=%d", reload_cycle)) reload_cycle = 12000;
@@ -505,6 +703,9 @@ module dar_part_tb;
     o.data = 64'(header(0, (t_abs - 30) & 255, 6, 10, 2));
     ops.push_back(o);
 
+    repeat (100) @(posedge clk);
+    directed();
+
     while (ncyc < reload_cycle) @(posedge clk);
 
     // hand the lane 0 record 2 user over to record 6
@@ -512,7 +713,12 @@ module dar_part_tb;
     ops.push_back(o);
 
     while (ncyc < 600 + FRAMES * 512) @(posedge clk);
-    repeat (200) @(posedge clk);
+
+    // free every slot and let the blocks in flight report
+    for (int s = 0; s < NSLOT; s++) begin
+      rec[s].live = 0;
+    end
+    repeat (600) @(posedge clk);
 
     for (int s = 0; s < NSLOT; s++) begin
       if (got_q[s].size() != expect_q[s].size()) begin
@@ -533,7 +739,8 @@ module dar_part_tb;
         $display("slot %0d: %0d reports compared", s, expect_q[s].size());
       end
     end
-    $display("TAPS=%0d served blocks %0d, handoffs %0d", TAPS, served_blocks, handoffs);
+    $display("TAPS=%0d served blocks %0d, handoffs %0d, reads checked %0d", TAPS, served_blocks, handoffs,
+             reads_checked);
     if (errors == 0 && served_blocks > 0) begin
       $display("PASS");
     end else begin
