@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/dar_top/top.mk
 include tools/equiv.mk
+include tools/sim.mk
 -include model/murphi/model.mk
 
 # TESTBENCH AND RTL CHECKS
