@@ -68,7 +68,7 @@
       "+test=link",
       "+test=regs",
       "+test=spreading",
-      "+test=workload +seed=3"
+      "+test=workload_release +seed=3 +sample_gap=50 +watchdog_us=600"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

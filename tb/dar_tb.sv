@@ -457,10 +457,10 @@ package dar_tb_pkg;
     endfunction
 
     // Latency from a block's first sample to its report stays within a block and the queue's wait,
-    // so every user is served once a frame and keeps its sub-band's rate.
-    function int full_rate_users(input int needed);
+    // so every user is served once a frame and keeps its sub-band's rate. Only the first users count.
+    function int full_rate_users(input int needed, input int counted);
       int count = 0;
-      foreach (users[u]) begin
+      for (int u = 0; u < counted && u < users.size(); u++) begin
         user_track user = users[u];
         bit good = !user.failed && user.matched >= needed;
         if (user.matched >= 2 && user.latency_max - user.latency_min > 24.0) begin
@@ -590,9 +590,14 @@ module dar_tb;
   end
 
   // The sample clock is clk divided by two from the same reference, a third of a clk period behind.
+  // It can be stopped, or held low for a few extra clk cycles, always in its low phase.
+  bit sample_clock_stopped = 1'b0;
+  int sample_clock_hold = 0;       // extra clk cycles of the next low phase
+
   always @(posedge clk) begin
     #(period_ns / 3.0);
-    smp_clk = ~smp_clk;
+    if (smp_clk || !(sample_clock_stopped || sample_clock_hold > 0)) smp_clk = ~smp_clk;
+    else if (sample_clock_hold > 0) sample_clock_hold--;
   end
 
   initial begin
@@ -606,6 +611,7 @@ module dar_tb;
   // SAMPLE DRIVER
   int beat = 0;
   bit slip_frame = 1'b0;           // put the next frame bit on pair 2
+  bit withhold_frame = 1'b0;       // no frame bits at all
 
   always @(negedge smp_clk) begin
     automatic int pair = beat % 4;
@@ -615,7 +621,7 @@ module dar_tb;
       finish_bench();
     end
     if (pair == 0) stream.quantize(time_index, $realtime);
-    smp_frame = slip_frame ? (pair == 2) : (pair == 0);
+    smp_frame = !withhold_frame && (slip_frame ? (pair == 2) : (pair == 0));
     if (slip_frame && pair == 3) slip_frame = 1'b0;
     smp_data = {stream.sample_q[2 * pair + 1][time_index], stream.sample_i[2 * pair + 1][time_index],
                 stream.sample_q[2 * pair][time_index], stream.sample_i[2 * pair][time_index]};
@@ -626,6 +632,39 @@ module dar_tb;
     while (stream.now_index < time_index) @(negedge smp_clk);
   endtask
 
+  // SAMPLE CLOCK GAPS
+  // A low phase stretched by one clk cycle now and then gives the core the uneven beat spacing of a
+  // sample clock that is not locked to clk. The gap moves over the four pairs.
+  int gap_spacing = 0;             // sample times between gaps, 0 for none
+  int gaps = 0;
+
+  initial begin
+    void'($value$plusargs("sample_gap=%d", gap_spacing));
+    if (gap_spacing > 0) begin
+      forever begin
+        wait_sample(stream.now_index + gap_spacing);
+        repeat (gaps % 4) @(negedge smp_clk);
+        sample_clock_hold = 1;
+        gaps++;
+      end
+    end
+  end
+
+  // BLOCK POSITION
+  // Core cycles since rst_n rose. The partitions count their blocks from the synchronized reset a few
+  // cycles later, so callers aim well inside a block.
+  int core_cycles = 0;
+
+  always @(posedge clk) core_cycles = rst_n ? core_cycles + 1 : 0;
+
+  function automatic int frame_cycle();
+    return core_cycles % 512;
+  endfunction
+
+  task automatic wait_block(input int block);
+    do @(posedge clk); while (frame_cycle() != 64 * block);
+  endtask
+
   // REPORT MONITOR
   bit [15:0] first_beat;
   bit have_first = 1'b0;
@@ -634,21 +673,26 @@ module dar_tb;
 
   always @(negedge rst_n) have_first = 1'b0;
 
+  // In test mode the output carries the scan chains, and sym_clk is clk.
   always @(negedge sym_clk) begin
-    if (rst_n && !in_core_reset && $isunknown(sym_valid)) fail("sym_valid is unknown");
-    if (sym_valid === 1'b1) begin
-      if (!have_first) begin
-        first_beat = sym_data;
-        have_first = 1'b1;
-      end else begin
-        have_first = 1'b0;
-        report_count++;
-        if (!rst_n || in_core_reset) fail($sformatf("report 0x%04h%04h while the core is in reset", first_beat, sym_data));
-        else scoreboard.report({first_beat, sym_data}, $realtime);
-      end
-    end else begin
-      if (have_first && rst_n) fail("report with one beat");
+    if (test_mode) begin
       have_first = 1'b0;
+    end else begin
+      if (rst_n && !in_core_reset && $isunknown(sym_valid)) fail("sym_valid is unknown");
+      if (sym_valid === 1'b1) begin
+        if (!have_first) begin
+          first_beat = sym_data;
+          have_first = 1'b1;
+        end else begin
+          have_first = 1'b0;
+          report_count++;
+          if (!rst_n || in_core_reset) fail($sformatf("report 0x%04h%04h while the core is in reset", first_beat, sym_data));
+          else scoreboard.report({first_beat, sym_data}, $realtime);
+        end
+      end else begin
+        if (have_first && rst_n) fail("report with one beat");
+        have_first = 1'b0;
+      end
     end
   end
 
@@ -955,6 +999,8 @@ module dar_tb;
     scoreboard.check_all();
   endtask
 
+  bit [63:0] host_header[64];      // last header that start_host_user wrote to each slot
+
   // One host user: header into a reserved slot once its signal has started, then activation.
   task automatic start_host_user(input string name, input int slot, input int band, input int start, input int code,
                                  input int select, input int octant_value, input int needed, output user_track user);
@@ -963,6 +1009,7 @@ module dar_tb;
     wait_sample(start + 72);
     header = make_header(band, (start - scoreboard.delta_guess()) & 255, 0, octant_value, code, select);
     record_write(slot, 0, header);
+    host_header[slot] = header;
     command(CMD_ACTIVATE, slot);
     user = scoreboard.add_user(name, slot, header, start, needed, $realtime);
   endtask
@@ -1026,8 +1073,8 @@ module dar_tb;
   endtask
 
   // TESTS
-  task automatic test_workload(input bit with_rewrites);
-    int needed = with_rewrites ? 10 : 16;
+  task automatic test_workload(input bit with_rewrites, input bit with_releases = 1'b0);
+    int needed = with_rewrites || with_releases ? 10 : 16;
     int full;
     bit [31:0] data;
     start_up();
@@ -1049,11 +1096,74 @@ module dar_tb;
       check_record_words(scoreboard.users[60], 60, 6);
     end
     wait_reports(needed, 3600);
+
+    // A release writes nothing back, so record 0 of every lane keeps the host's header after it.
+    if (with_releases) begin
+      for (int slot = 0; slot < 64; slot += 8) begin
+        command(CMD_RELOAD, slot, 0);
+        scoreboard.add_event(scoreboard.users[slot], EVENT_STOP, slot, '0, '0, '0, $realtime);
+      end
+      wait_sample(stream.now_index + 160);
+      for (int slot = 0; slot < 64; slot += 8) begin
+        bit [63:0] word0;
+        expect_slot_state(slot, SLOT_FREE, "released slot");
+        record_read(slot, 0, word0);
+        check(word0 == host_header[slot], $sformatf("word 0 of released slot %0d reads 0x%016h, expected 0x%016h",
+                                                    slot, word0, host_header[slot]));
+      end
+      lane_requests();
+    end
     finish_checks();
-    full = scoreboard.full_rate_users(needed);
+    full = scoreboard.full_rate_users(needed, 64);
     $display("FIGURE full_rate_users %0d", full);
     $display("FIGURE cycles %0d", int'($realtime / period_ns));
     check(full == 64, $sformatf("only %0d of 64 users at full rate", full));
+  endtask
+
+  // Requests that meet an activation in the same lane, in every lane, with record 0 free and record 1 live.
+  // Record 0 is activated in block 7 and released at once. Its next block does not begin with its current
+  // state, so the release waits a frame and word 0 keeps the header. Then a rewrite of record 1 is
+  // pending while record 0 is activated again, and it must still be applied.
+  task automatic lane_requests();
+    bit [63:0] rewritten[8];
+    for (int lane = 0; lane < 8; lane++) begin
+      int slot = 8 * lane;
+      int given, start;
+      bit valid;
+      bit [63:0] header, word0;
+
+      reserve(given, valid);
+      check(valid && given == slot, $sformatf("reserve gave slot %0d, expected %0d", given, slot));
+      header = make_header(plan_band[slot], (stream.now_index - 100 - scoreboard.delta) & 255, 0,
+                           plan_octant[slot], plan_code[slot], 0);
+      record_write(slot, 0, header);
+      wait_block(7);
+      command(CMD_ACTIVATE, slot);
+      command(CMD_RELOAD, slot, 0);
+      repeat (2) wait_block(2);
+      record_read(slot, 0, word0);
+      check(word0 == header, $sformatf("word 0 of slot %0d reads 0x%016h after its release, expected 0x%016h",
+                                       slot, word0, header));
+
+      // The two commands below enter the partition about 40 cycles apart, which must not span the end of block 1.
+      reserve(given, valid);
+      check(valid && given == slot, $sformatf("reserve gave slot %0d, expected %0d", given, slot));
+      start = stream.now_index - 100;
+      header = make_header(plan_band[slot], (start - scoreboard.delta) & 255, 0, plan_octant[slot], plan_code[slot], 0);
+      record_write(slot, 0, header);
+      if (frame_cycle() < 64 || frame_cycle() >= 448) wait_block(1);
+      rewritten[lane] = make_header(plan_band[slot + 1], 0, 0, 0, (plan_code[slot + 1] + 5) % 64, 0);
+      rewrite(scoreboard.users[slot + 1], slot + 1, rewritten[lane]);
+      command(CMD_ACTIVATE, slot);
+      void'(scoreboard.add_user($sformatf("user %0d again", slot), slot, header, start, 0, $realtime));
+    end
+    wait_sample(stream.now_index + 140);
+    for (int lane = 0; lane < 8; lane++) begin
+      bit [63:0] word0;
+      record_read(8 * lane + 1, 0, word0);
+      check(word0 == rewritten[lane], $sformatf("word 0 of slot %0d reads 0x%016h after a rewrite to 0x%016h",
+                                                8 * lane + 1, word0, rewritten[lane]));
+    end
   endtask
 
   task automatic reserve_expect_none();
@@ -1085,7 +1195,7 @@ module dar_tb;
     user_track user;
     bit [31:0] data;
     bit error, aborted;
-    int slot, failures;
+    int slot, failures, tries;
     bit valid;
     start_up();
     plan_users(6, stream.now_index + 80, 20, 0);
@@ -1143,6 +1253,35 @@ module dar_tb;
     reg_expect(REG_SCRATCH, 32'h1234_5678);
     reg_read(REG_FRAME_SLIPS, data);
     check(data <= 3, $sformatf("%0d frame slips after the core reset", data));
+
+    // Core resets with smp_clk stopped: no beat reaches the core, so FRAME_SLIPS stays 0. The first write
+    // waits for the directory clear and must still take effect. It starts one to four pclk cycles after the
+    // release, so that the wait ends in a different cycle of the APB request each time.
+    withhold_frame = 1'b1;
+    wait_sample(stream.now_index + 4);
+    sample_clock_stopped = 1'b1;
+    for (int delay = 1; delay <= 4; delay++) begin
+      rst_n = 1'b0;
+      in_core_reset = 1'b1;
+      repeat (4) @(posedge pclk);
+      #5.0;
+      rst_n = 1'b1;
+      in_core_reset = 1'b0;
+      repeat (delay) @(posedge pclk);
+      tries = 0;
+      do begin
+        apb_now(1'b1, REG_THRESHOLD, 32'h100 + delay, data, error, aborted);
+        tries++;
+      end while ((error || aborted) && tries < 200);
+      reg_expect(REG_THRESHOLD, 32'h100 + delay);
+      reg_expect(REG_FRAME_SLIPS, 0);
+    end
+    sample_clock_stopped = 1'b0;
+    withhold_frame = 1'b0;
+    scoreboard.new_epoch();
+    wait_sample(stream.now_index + 8);
+    reg_read(REG_FRAME_SLIPS, data);
+    check(data <= 3, $sformatf("%0d frame slips after smp_clk restarted", data));
     slips_after_start = int'(data);
 
     // a fresh user works again
@@ -1155,6 +1294,18 @@ module dar_tb;
       wait_user(user, 4, stream.now_index + 700);
     end
     finish_checks();
+
+    // a core reset in the middle of a report takes sym_valid low at once
+    fork
+      wait (sym_valid === 1'b1);
+      wait_sample(stream.now_index + 300);
+    join_any
+    disable fork;
+    check(sym_valid === 1'b1, "no report to cut with a core reset");
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    #1.0;
+    check(sym_valid === 1'b0, "sym_valid still high after the core reset");
   endtask
 
   task automatic test_reset_apb();
@@ -1188,8 +1339,51 @@ module dar_tb;
     reg_expect(REG_STATUS, 32'h0000_0600, 32'h0000_7F00);
     reg_write(REG_SCRATCH, 32'h0000_00A5);
     reg_expect(REG_SCRATCH, 32'h0000_00A5);
+
+    // APB resets while a record read is under way in the core, at several points of the crossing.
+    // The next core access must complete normally every time.
+    for (int delay = 2; delay < 10; delay++) begin
+      reg_write(REG_REC_ADDR, 32'h0000_0100);
+      fork
+        begin
+          @(posedge pclk);
+          apb_now(1'b1, REG_REC_CTRL, 32'h0, data, error, aborted);
+        end
+        begin
+          @(posedge pclk);
+          repeat (delay) @(posedge pclk);
+          #5.0;
+          presetn = 1'b0;
+        end
+      join
+      repeat (4) @(posedge pclk);
+      presetn <= 1'b1;
+      repeat (2) @(posedge pclk);
+      reg_expect(REG_REC_ADDR, 32'h0000_0100);
+    end
     wait_reports(6, 2400);
     finish_checks();
+
+    // In test mode sym_data[7:0] carries the scan chains. With scan_en high and the scan inputs held at 0,
+    // it settles within 8192 shifts, more than any chain holds, and then stays put while the users report.
+    begin
+      bit [7:0] settled;
+      int changes = 0;
+      sample_clock_stopped = 1'b1;
+      repeat (4) @(posedge clk);
+      smp_frame = 1'b0;
+      smp_data = '0;
+      test_mode = 1'b1;
+      scan_en = 1'b1;
+      repeat (8192) @(posedge clk);
+      @(negedge clk);
+      settled = sym_data[7:0];
+      repeat (2048) begin
+        @(negedge clk);
+        if (sym_data[7:0] !== settled) changes++;
+      end
+      check(changes == 0, $sformatf("sym_data[7:0] changed %0d times during a scan shift", changes));
+    end
   endtask
 
   // One detection: waits for irq, then checks count, directory, record word 0 and the detector's arithmetic.
@@ -1314,13 +1508,47 @@ module dar_tb;
     finish_checks();
   endtask
 
+  // Reserves slots up to the wanted one. Those taken on the way stay staged and are added to held.
+  task automatic reserve_up_to(input int wanted, inout int held[$]);
+    int slot;
+    bit valid;
+    do begin
+      reserve(slot, valid);
+      if (valid && slot != wanted) held.push_back(slot);
+    end while (valid && slot < wanted);
+    check(valid && slot == wanted, $sformatf("staging reserve gave slot %0d, expected %0d", slot, wanted));
+  endtask
+
+  // Hands user 0 over into a reserved slot. Its staged words read back as written before the handoff.
+  task automatic hand_over(input int source, input int target);
+    user_track user = scoreboard.users[0];
+    int partial_count = user.partial_reports;
+    bit [63:0] words[3], value;
+    expect_slot_state(target, SLOT_STAGED, "reserved slot");
+    words[0] = make_header(plan_band[0], 0, 0, 0, plan_code[0], 0);
+    words[1] = 64'd0;
+    words[2] = {32'd0, 7'd0, CODE_NOMINAL};
+    foreach (words[word]) record_write(target, word, words[word]);
+    foreach (words[word]) begin
+      record_read(target, word, value);
+      check(value == words[word], $sformatf("staged word %0d of slot %0d reads 0x%016h", word, target, value));
+    end
+    command(CMD_RELOAD, source, 64 + target);
+    scoreboard.add_event(user, EVENT_HANDOFF, target, words[0], words[1], words[2], $realtime);
+    wait_user(user, user.matched + 2, stream.now_index + 600);
+    check(user.partial_reports == partial_count + 1, "a handoff did not give exactly one partial report");
+    check(user.last_slot == target, $sformatf("user 0 does not report from slot %0d", target));
+    expect_slot_state(source, SLOT_FREE, "slot after its handoff");
+    expect_slot_state(target, SLOT_LIVE, "slot after taking a handoff");
+  endtask
+
   task automatic test_link();
     user_track claimed[$];
     int slot;
     bit valid;
     bit [31:0] data;
     int start;
-    int target;
+    int held[$];
     bit [63:0] word0, word2;
     start_up();
     plan_users(4, stream.now_index + 80, 20, 0);
@@ -1329,25 +1557,11 @@ module dar_tb;
     word2 = {32'd0, 7'd0, CODE_NOMINAL};
 
     // repeated handoffs of user 0 between slots 4 and 0, each with a partial first report
-    target = 4;
     for (int round = 0; round < 3; round++) begin
-      int source = round == 0 ? 0 : (round % 2 == 1 ? 4 : 0);
-      int partial_count = scoreboard.users[0].partial_reports;
-      target = source == 0 ? 4 : 0;
+      int target = round % 2 == 0 ? 4 : 0;
       reserve(slot, valid);
       check(valid && slot == target, $sformatf("staging reserve gave slot %0d, expected %0d", slot, target));
-      expect_slot_state(target, SLOT_STAGED, "reserved slot");
-      word0 = make_header(plan_band[0], 0, 0, 0, plan_code[0], 0);
-      record_write(target, 0, word0);
-      record_write(target, 1, 64'd0);
-      record_write(target, 2, word2);
-      command(CMD_RELOAD, source, 64 + target);
-      scoreboard.add_event(scoreboard.users[0], EVENT_HANDOFF, target, word0, 64'd0, word2, $realtime);
-      wait_user(scoreboard.users[0], scoreboard.users[0].matched + 2, stream.now_index + 600);
-      check(scoreboard.users[0].partial_reports == partial_count + 1, "a handoff did not give exactly one partial report");
-      check(scoreboard.users[0].last_slot == target, "user 0 does not report from its new slot");
-      expect_slot_state(source, SLOT_FREE, "slot after its handoff");
-      expect_slot_state(target, SLOT_LIVE, "slot after taking a handoff");
+      hand_over(4 - target, target);
     end
 
     // null link releases, a link to a slot that is not staged frees the slot and counts
@@ -1382,6 +1596,16 @@ module dar_tb;
     wait_user(scoreboard.users[3], scoreboard.users[3].matched + 2, stream.now_index + 600);
     check(scoreboard.users[3].last_slot == 0, "user 3 does not report from slot 0");
     wait_user(claimed[0], 2, stream.now_index + 600);
+
+    // user 0 on into lane 1 of partition 0, then twice within partition 1
+    reg_write(REG_CTRL, 32'h0);
+    reserve_up_to(8, held);
+    hand_over(4, 8);
+    reserve_up_to(16, held);
+    hand_over(8, 16);
+    reserve_up_to(17, held);
+    hand_over(16, 17);
+    foreach (held[k]) command(CMD_FREE, held[k]);
     finish_checks();
   endtask
 
@@ -1531,6 +1755,7 @@ module dar_tb;
     case (test_name)
       "workload": test_workload(1'b0);
       "rewrite": test_workload(1'b1);
+      "workload_release": test_workload(1'b0, 1'b1);
       "idle": test_idle();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
