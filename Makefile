@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/dar_top/top.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/flat.mk
 -include model/murphi/model.mk
 
 # TESTBENCH AND RTL CHECKS
