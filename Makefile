@@ -39,3 +39,22 @@ early-top: build/synth/ihp/dar_top/netlist.v
 ci: bench early-part equiv-part early-top pad-order-check
 
 .PHONY: bench bench-part bench-top compare early-part early-top ci
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the sign-off command on the
+# partition (whose whole run the top's levels check reads) and on the top,
+# then the project's own checks. Each step runs even when an earlier check
+# fails, and the target fails at the end if any did.
+OWN_CHECKS := compare reset-check reset-check-netlist scan-check flat-timing power-check ir-check \
+    pad-order-check part-floorplan-check
+
+signoff: part-final top-final
+	status=0; \
+	signoff run signoff/dar_part.toml || status=1; \
+	signoff run signoff/dar_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
