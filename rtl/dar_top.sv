@@ -361,6 +361,7 @@ module dar_top (
     .rst_n         (clk_rst_n),
     .pclk          (pclk_sel),
     .prst_n        (pclk_rst_n),
+    .test_mode     (test_mode_core),
     .psel          (psel_core),
     .penable       (penable_core),
     .pwrite        (pwrite_core),

@@ -4,6 +4,7 @@ module dar_ctrl (
   input  logic                 rst_n,
   input  logic                 pclk,
   input  logic                 prst_n,
+  input  logic                 test_mode,      // qualifies assertions only
 
   // APB
   input  logic                 psel,
@@ -227,6 +228,7 @@ module dar_ctrl (
   dar_recport u_recport (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .claim_ok      (claim_ok),
     .claim_slot    (claim_slot),
     .claim_header  (claim_header),

@@ -4,6 +4,7 @@ module dar_recport
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,     // qualifies assertions only
 
   // ARRIVAL CLAIM
   input  logic              claim_ok,
@@ -113,7 +114,8 @@ module dar_recport
       queue_count <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (queue_push[p]) begin
+        // In test mode the partitions' report ports carry scan data, so the queue bound holds only in use.
+        if (queue_push[p] && !test_mode) begin
           assert (queue_count[p] != 2'd2 || queue_pop[p]);
         end
         if (queue_push[p]) queue_wr[p] <= !queue_wr[p];

@@ -75,6 +75,7 @@ module dar_ctrl_tb;
     .rst_n         (rst_n),
     .pclk          (pclk),
     .prst_n        (prst_n),
+    .test_mode     (1'b0),
     .psel          (psel),
     .penable       (penable),
     .pwrite        (pwrite),
