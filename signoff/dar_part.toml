@@ -69,3 +69,10 @@ reason = "scan chains and clock gate test enables are added by the layout flow"
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain passes from the free clock to a lane clock"
+
+# CROSSINGS
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+to = ["clockgate$_*.SCE", "u_lane_gate*.u_cell.SCE"]
+reason = "test_mode changes only while the clocks are stopped, and then holds every clock gate open for shift"

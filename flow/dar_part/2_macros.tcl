@@ -86,13 +86,20 @@ if {$gap < $least_ring_gap} {
 puts [format "macros: %.2f um between the rings" $gap]
 
 # KEEP-OUTS
-# A halo around each macro, and no rows in it. The channels between bank and
-# ring are narrower than two halos, so they hold no cells at all.
-set halo [expr {round($macro_halo * $dbu)}]
+# A halo around each macro, and no rows in it. The halo is narrower at the
+# sides, so that the channel between bank and ring keeps rows for the buffers
+# of the bank's read data, whose lower pins lie far from the logic. A halo is
+# taken in the macro's own axes, so an upright bank's is turned.
+lassign $macro_halo halo_x halo_y
 foreach inst [list $bank0 $ring0 $ring1 $bank1] {
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    set across [expr {round($halo_x * $dbu)}]
+    set along [expr {round($halo_y * $dbu)}]
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+        lassign [list $along $across] across along
+    }
+    odb::dbBox_create $inst $across $along $across $along
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 write_db $results_dir/2_macros.odb
 write_def $results_dir/2_macros.def

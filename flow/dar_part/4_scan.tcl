@@ -48,12 +48,36 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for their scan twins"
 
-# Every register left must be a scan flop.
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of every gate that it infers low. All gates
+# take test_mode instead, so that shift mode clocks every flop.
+set test_mode [[$block findBTerm test_mode] getNet]
+set rewired 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+    incr gates
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] eq $test_mode} continue
+    $enable disconnect
+    $enable connect $test_mode
+    incr rewired
+}
+puts "scan: $rewired of $gates clock gates moved to test_mode"
+
+# Every register left must be a scan flop, and every clock gate must open
+# with test_mode.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] eq $clock_gate_master} {
+        if {[[$inst findITerm SCE] getNet] ne $test_mode} {
+            error "scan: the clock gate [$inst getName] does not open with test_mode"
+        }
+        continue
+    }
     if {[$master isBlock] || [$master getName] in $scan_flops} continue
     set cell [get_lib_cells -quiet [$master getName]]
-    if {$cell ne "" && [get_property $cell is_sequential] && ![string match "*gcp*" [$master getName]]} {
+    if {$cell ne "" && [get_property $cell is_sequential]} {
         error "scan: [$inst getName] ([$master getName]) has no scan twin"
     }
 }

@@ -12,12 +12,21 @@ set bank_master   RM_IHPSG13_1P_64x64_c2_bm_bist
 set tech_lef      $platform_dir/lef/sg13g2_tech.lef
 set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
 set macro_lefs    [list $sram_dir/lef/$ring_master.lef $sram_dir/lef/$bank_master.lef]
-set slow_libs [list \
-    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $sram_dir/lib/${ring_master}_slow_1p08V_125C.lib \
-    $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib]
 set rc_script     $platform_dir/setRC.tcl
 set dont_use      {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# CORNERS
+# Cell and SRAM views of each corner. The kit's fast SRAM views are taken at
+# -55 C, the nearest to the cells' -40 C.
+foreach {corner cell_view sram_view} {
+    slow slow_1p08V_125C slow_1p08V_125C
+    typ  typ_1p20V_25C   typ_1p20V_25C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+    set corner_libs($corner) [list $platform_dir/lib/sg13g2_stdcell_$cell_view.lib \
+        $sram_dir/lib/${ring_master}_$sram_view.lib $sram_dir/lib/${bank_master}_$sram_view.lib]
+}
+set slow_libs     $corner_libs(slow)
 
 # FLOORPLAN
 set utilization   0.52          ;# cells and macros over the core, post-scan netlist
@@ -39,7 +48,7 @@ set supply_layers {Metal5 TopMetal1}
 set bank_x        0.0
 set ring_x        104.0         ;# bank, then a 40 um channel
 set least_ring_gap 85.0         ;# between the two rings
-set macro_halo    20.0
+set macro_halo    {10.0 20.0}   ;# beside and above or below, the least first
 set macro_facing  [list $ring_master north $bank_master in]
 
 # PINS
@@ -67,6 +76,11 @@ array set scan_twin {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set scan_flops    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
+set clock_gate_master sg13g2_slgcp_1
+set lockup_master sg13g2_dllrq_1  ;# open while its clock is low
+set tie_high_master sg13g2_tiehi
+set scan_chains   2
+set scan_record   $results_dir/scan_chains.tsv
 
 # GRID
 set rail_width    0.44
@@ -85,7 +99,34 @@ set place_seed    1
 # REPAIR
 set repair_setup_margin 0.0
 
+# CLOCK TREE
+# Leaves drive eight pins at most, the kit's fanout limit.
+set cts_buffers   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew  0.3
+set cts_max_slew  0.18          ;# slow corner, for 0.15 ns at typical
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_reach 500.0      ;# um between the buffers of a chain
+set sram_clock_extra_stages 4   ;# buffers a chain may take beyond its least
+set sram_clock_layers Metal4-Metal5
+set sram_clock_advance 0.6      ;# ahead of the SRAM's pin flops
+set sram_clock_tolerance 0.15
+set hold_margin   0.1
+
 # GLOBAL ROUTE
 # Crowding Metal2 slows detailed routing on this kit, so it keeps the most in
 # reserve.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10           ;# percent below the allowed ratios
+
+# DETAILED ROUTE
+set route_iterations 64
+set route_time_limit 5400       ;# seconds
+
+# FINISH
+# Fill cells alone: the kit's decap cells break rule M1.b.
+set fill_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules     $platform_dir/IHP_rcx_patterns.rules
+array set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}

@@ -1,0 +1,2 @@
+set view_corner fast
+source flow/dar_part/timing_view.tcl

@@ -1,0 +1,2 @@
+set view_corner slow
+source flow/dar_part/timing_view.tcl

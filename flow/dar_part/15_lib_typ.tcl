@@ -1,0 +1,2 @@
+set view_corner typ
+source flow/dar_part/timing_view.tcl
