@@ -1,7 +1,7 @@
 Partition through routing, GDS and views
 ========================================
 
-This run took ``dar_part`` from placement to a routed database, a GDS and its timing views with the flow at commit 2cbd1d7, on the netlist of the RTL at commit 1aad3b2 (19,453 cells, 5,424 flops). ``make part-final`` rebuilds it from those files in about two minutes on four threads, and a rebuild gave the same DEF and GDS byte for byte.
+This run took ``dar_part`` from placement to a routed database, a GDS and its timing views with the flow at commit d4fa13d, on the netlist of the RTL at commit 1aad3b2 (19,453 cells, 5,424 flops). ``make part-final`` rebuilds it from those files in about two minutes on four threads, and a rebuild gave the same DEF and GDS byte for byte.
 
 Two problems decided the shape of the flow:
 

@@ -1,7 +1,7 @@
 Whole sign-off of the partition
 ===============================
 
-We ran the sign-off command on ``dar_part`` as built by ``make part-final`` from commit be997ac (the flow of commit 2cbd1d7 on the RTL of commit 1aad3b2, whose partition is unchanged since), with ``--record``, so that ``runs/signoff.csv`` holds its figures. It took 42 minutes and gave ``SIGNOFF PASS``. The lines below are taken from its output.
+We ran the sign-off command on ``dar_part`` as built by ``make part-final`` from commit be997ac (the flow of commit d4fa13d on the RTL of commit 1aad3b2, whose partition is unchanged since), with ``--record``, so that ``runs/signoff.csv`` holds its figures. It took 42 minutes and gave ``SIGNOFF PASS``. The lines below are taken from its output.
 
 ::
 
