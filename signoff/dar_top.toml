@@ -41,6 +41,25 @@ lef = "build/dar_part/views/dar_part.lef"
 gds = "build/dar_part/final.gds"
 lib = { slow = "build/dar_part/views/dar_part_slow.lib", typical = "build/dar_part/views/dar_part_typ.lib", fast = "build/dar_part/views/dar_part_fast.lib" }
 
+# SCAN
+# The scan flops, lockup latches and the partitions' scan inputs are put in
+# by the layout flow, so functional equivalence holds them with scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["u_part*/scan_in*"]
+stage = "layout"
+reason = "scan flops replace every flop of the top after the floorplan, and eight chains through the top's flops are stitched in front of the partitions' chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch. Each opens on the low phase of the launching flop's clock, and its reset is tied high"
+
+# PADS
+[[timing.macro_pin]]
+name = ["u_pad_prdata_*.u_pad/pad", "u_pad_pready.u_pad/pad", "u_pad_pslverr.u_pad/pad", "u_pad_irq.u_pad/pad", "u_pad_sym_*.u_pad/pad"]
+reason = "the board load of 10 pF lies above the output pads' Liberty limits of slew and capacitance, though within their tables"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dar_top.sdc"]

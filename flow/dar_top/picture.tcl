@@ -1,6 +1,6 @@
-source [file join [file dirname [info script]] settings.tcl]
+source flow/dar_top/settings.tcl
 
-set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "4_place"}]
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $part_lef
@@ -8,7 +8,7 @@ read_def $results_dir/$stage.def
 
 # The display controls need the GUI, which draws nothing offscreen, so the
 # supply wires are dropped from this copy to let the cells show.
-if {$stage ne "2_pdn"} {
+if {$stage ne "3_grid"} {
   foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] {
       odb::dbSWire_destroy $wire
@@ -19,7 +19,7 @@ save_image -resolution 4.0 $results_dir/$stage.png
 
 # SPINE
 # Cells show only at a finer scale, so the spine gets a picture of its own.
-if {$stage eq "3_place"} {
+if {$stage ne "3_grid"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]

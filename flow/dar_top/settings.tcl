@@ -4,7 +4,7 @@ set results_dir   [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) 
 set reports_dir   $results_dir/reports
 set netlist       [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/ihp/dar_top/netlist.v"}]
 set part_lef      $::env(PART_LEF)
-set part_lib      [expr {[info exists ::env(PART_LIB)] ? $::env(PART_LIB) : ""}]
+set part_libs     $::env(PART_LIBS)          ;# slow, typical, fast
 set sdc_file      constraints/dar_top.sdc
 
 # KIT
@@ -20,13 +20,18 @@ set cell_lefs [list \
 foreach master $memory_masters {
     lappend cell_lefs $kit_ref/sg13g2_sram/lef/$master.lef
 }
-set slow_libs [list \
-    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
-foreach master $memory_masters {
-    lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+proc corner_libs {cell_corner io_corner sram_corner part_lib} {
+    global platform_dir kit_ref memory_masters
+    set libs [list $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib $kit_ref/sg13g2_io/lib/sg13g2_io_$io_corner.lib]
+    foreach master $memory_masters {
+        lappend libs $kit_ref/sg13g2_sram/lib/${master}_$sram_corner.lib
+    }
+    lappend libs $part_lib
 }
+set slow_libs [corner_libs slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C [lindex $part_libs 0]]
+set fast_libs [corner_libs fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C [lindex $part_libs 2]]
 set rc_script     $platform_dir/setRC.tcl
+set rc_scales     {slow 1.11 fast 0.89}   ;# sign-off's RC corners against nominal
 set dont_use      {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_IOPad*}
 set site          CoreSite
 
@@ -39,6 +44,7 @@ set bondpad_size 70.0
 set pad_depth 180.0
 set pad_width 80.0
 set pad_pitch {north 81.0 west 81.0 east 100.0 south 100.0}   ;# cell and filler gap
+set port_size 4.0                        ;# um, square on each signal bond pad
 set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set pad_table [expr {[info exists ::env(PAD_TABLE)] ? $::env(PAD_TABLE) : [file join [file dirname [info script]] pad_order.csv]}]
 
@@ -65,6 +71,24 @@ set spine_memories {
 # FLOORPLAN: ROUTING
 set signal_layers Metal2-TopMetal1
 
+# SCAN
+# Each flop and its scan twin, which adds SCD and SCE. The divider's flop is
+# left plain, because its output is the symbol clock and no scan data.
+array set scan_twin {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+}
+set scan_flops    {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1}
+set plain_flops   {u_clkrst.u_div.u_flop}
+set clock_gate_master sg13g2_slgcp_1
+set lockup_master sg13g2_dllrq_1      ;# open while its clock is low
+set tie_high_master sg13g2_tiehi
+set scan_chains   8                   ;# two into each partition
+set sync_first_stage {*.meta$*}       ;# first stage of every synchronizer
+set entry_branch  u_clkrst.u_mux_smp.u_cell   ;# smp_clk, like the scan inputs
+set scan_record   $results_dir/scan_chains.tsv
+
 # POWER
 set ring_layers {TopMetal2 TopMetal1}
 set ring_width 10.0
@@ -77,6 +101,63 @@ set top_strap_width 10.0
 set top_strap_pitch 80.0
 set sram_strap_width 2.2
 set sram_strap_pitch 15.0
+set ring_via_name via6_7_10000_10000_5_5_1960_1960   ;# pdngen's, ring width on both layers
+set stub_clearance 5.0                  ;# um, VSS stub to other TopMetal1 and the pad's edge
 
 # PLACE
+# Where each module belongs: name, instance patterns and x range in um (the
+# core's edge where west or east). The placement report measures against
+# these, and place_regions holds the flops of those listed to their range.
 set place_density 0.55
+set module_places {
+  capture {u_capture.*}                                              west   1200
+  detect  {u_detect.*}                                               west   1800
+  control {u_ctrl.u_apb.* u_ctrl.u_regs.* u_ctrl.u_alloc.* u_ctrl.u_dir.*} 3127 5127
+  output  {u_symq.read_* u_symq.write_* u_symq.sym_* u_symq.word* u_symq.low_half*} 6500 east
+}
+set place_regions {
+  detect  {u_capture.* u_detect.*}                                   west   1400
+  output  {u_symq.read_* u_symq.write_* u_symq.sym_* u_symq.word* u_symq.low_half*} 6900 east
+  control {u_ctrl.u_apb.* u_ctrl.u_alloc.*}                          3300   5100
+  reset   {u_clkrst.u_sync_clk.*}                                    3800   4450
+}
+# The symbol collector, which takes reports from all four partitions, stays
+# free of the output region. The reset of clk is synchronized where the south
+# pads' nets enter the spine, so that its branches to the four partitions
+# start in the middle.
+set region_rounds 8
+set region_net_limit 16                 ;# pins; larger nets label no cell
+set south_buffer_master  sg13g2_buf_16
+set reset_branch_master  sg13g2_buf_4
+set south_buffer_spacing 12.0           ;# um between the south pads' buffers
+
+# REPAIR
+set repair_setup_margin 0.0
+set repair_hold_margin  0.1               ;# hold into the kit's memories needs it
+set shift_hold_margin   0.4               ;# ports into the shift mode's muxed trees
+set repair_slew_margin  25              ;# percent kept for routing and sign-off's RC
+set repair_cap_margin   20
+
+# CLOCK TREE
+set trunk_master      sg13g2_buf_16
+set trunk_ndr         *2                ;# width and spacing of the pad's wire
+set clock_muxes       {u_clkrst.u_mux_smp.u_cell u_clkrst.u_mux_pclk.u_cell u_clkrst.u_mux_sym.u_cell}
+set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer   sg13g2_buf_16
+set cts_cluster_size  8                 ;# the library's fanout limit
+
+# GLOBAL ROUTE
+# The spine uses about 4% of the routing resource, and the demand gathers in
+# the band above the partitions' pin edge, so the adjustments are small.
+# Metal2 keeps the most in reserve, since crowding it slows detailed routing
+# on this kit.
+set route_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+set antenna_master sg13g2_antennanp
+set diode_offset   40.0                 ;# um above a partition input, clear of the pin edge's gcells
+set antenna_margin 30                   ;# percent below the rule's ratios
+
+# ROUTE
+set route_iterations 64
+
+# FINAL
+set fill_masters  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

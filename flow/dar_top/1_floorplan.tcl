@@ -1,11 +1,10 @@
-source [file join [file dirname [info script]] settings.tcl]
+source flow/dar_top/settings.tcl
 
 # DESIGN
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $part_lef
 foreach lib $slow_libs { read_liberty $lib }
-if {$part_lib ne ""} { read_liberty $part_lib }
 read_verilog $netlist
 link_design $design
 set block [ord::get_db_block]
@@ -122,6 +121,25 @@ place_bondpad -bond $bondpad_master [lmap inst $placed {$inst getName}] \
   -offset [list [expr {($pad_width - $bondpad_size) / 2}] [expr {-$bondpad_size}]]
 remove_io_rows
 
+# Each signal port lies on its bond pad, which carries every metal. The port
+# becomes a small square on TopMetal1, the top layer for signals, in the
+# middle of the pad, since extraction counts a port's whole shape as wire.
+set top_metal1 [[$block getTech] findLayer TopMetal1]
+set port_half [expr {round($port_size * $dbu / 2)}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_metal1 [expr {$x - $port_half}] [expr {$y - $port_half}] \
+      [expr {$x + $port_half}] [expr {$y + $port_half}]
+    $bpin setPlacementStatus FIRM
+  }
+}
+
 # PARTITIONS
 set core_site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$core_site getWidth] / double($dbu)}]
@@ -182,12 +200,20 @@ foreach {role master pattern} $spine_memories {
     -orientation R0 -exact
 }
 
-# CLOCK CHANNEL
-# The clk trunk comes up from the south pad between u_part1 and u_part2,
-# so that channel stays free of cells up to the spine.
-set trunk_lx [expr {$part_x0 + 2 * $part_step - ($part_step - $part_width)}]
-set trunk_ux [expr {$part_x0 + 2 * $part_step}]
-create_blockage -region [list $trunk_lx $core_ly $trunk_ux [expr {$part_top + $macro_halo}]]
+# CHANNELS
+# The clk trunk comes up from the south pad between u_part1 and u_part2, and
+# the other south pads' nets with it. The channels hold no rows, and are kept
+# free of cells up to the spine, where the trunk and those nets get their
+# first buffers.
+set channel_top [expr {$part_top + $macro_halo}]
+for {set index 1} {$index < [llength $part_instances]} {incr index} {
+  set channel_lx [expr {$part_x0 + $index * $part_step - ($part_step - $part_width)}]
+  set channel_ux [expr {$part_x0 + $index * $part_step}]
+  create_blockage -region [list $channel_lx $core_ly $channel_ux $channel_top]
+  if {$index == 2} {
+    set trunk_channel [list $channel_lx $channel_ux]
+  }
+}
 
 # ROWS AND TRACKS
 # The kit has no tap or end cap cells, so the rows are only cut around the macros.
@@ -206,6 +232,7 @@ puts $report [format "die %.2f x %.2f um, core %.2f %.2f %.2f %.2f um" \
 puts $report [format "partition row %.2f to %.2f um, step %.2f um, top edge %.2f um" \
   $part_x0 [expr {$part_x0 + $row_width}] $part_step $part_top]
 puts $report [format "spine %.2f to %.2f um high, memories at %.2f um" $part_top $core_uy $memory_y]
+puts $report [format "trunk channel %.2f to %.2f um" {*}$trunk_channel]
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
   if {$type eq "BLOCK" || [string match PAD* $type]} {

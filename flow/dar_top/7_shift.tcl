@@ -1,0 +1,43 @@
+set previous_stage 6_global_route
+set sdc_mode shift
+set clock_tree_built 1
+source flow/dar_top/load.tcl
+
+# SHIFT MODE
+# In shift mode clk reaches every flop, through the clock muxes for the
+# other domains, and the chains cross from tree to tree behind their lockup
+# latches. Hold is repaired here on the shift paths, which functional mode
+# times against other clocks or not at all. It comes after the functional
+# repair on global routes, which would otherwise size these paths again.
+# Setup is left alone.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $shift_hold_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+file delete $reports_dir/7_congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports_dir/7_congestion.rpt
+repair_antennas $antenna_master -ratio_margin $antenna_margin
+connect_supplies
+check_antennas -report_file $reports_dir/7_antenna.rpt
+
+# REPORT
+estimate_parasitics -global_routing
+file delete $reports_dir/7_shift.rpt
+report_corners $reports_dir/7_shift.rpt
+
+write_db $results_dir/7_shift.odb
+write_def $results_dir/7_shift.def
+write_guides $results_dir/7_shift.guide
+
+set congested [congested_gcells $reports_dir/7_congestion.rpt]
+if {$congested} {
+    error "global route: $congested gcells over capacity, see $reports_dir/7_congestion.rpt"
+}
