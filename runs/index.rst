@@ -34,3 +34,30 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - n/a
      - 1734.72 x 1239.84 um core, 53.4%
+   * - ``partition_route``
+     - part
+     - GDS, views
+     - +1.361
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - 25,916 cells, 549,921 um2, 54.7%
+   * - ``partition_signoff``
+     - part
+     - sign-off
+     - +1.361
+     - 0
+     - +0.126
+     - 0
+     - 0
+     - SIGNOFF PASS
+   * - ``top_route``
+     - top
+     - GDS
+     - +0.811
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 34,336 cells, die 8254 x 4042 um
