@@ -7,6 +7,7 @@ include flow/dar_top/top.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/flat.mk
+include tools/power.mk
 -include model/murphi/model.mk
 
 # TESTBENCH AND RTL CHECKS

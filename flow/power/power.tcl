@@ -1,0 +1,44 @@
+# LIBRARIES
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memories {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $kit_ref/sg13g2_io/lef/sg13g2_io.lef
+read_lef $platform_dir/lef/bondpad_70x70.lef
+foreach memory $memories {
+    read_lef $kit_ref/sg13g2_sram/lef/$memory.lef
+}
+
+# Typical corner, because the specification names none for power.
+read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+foreach memory $memories {
+    read_liberty $kit_ref/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib
+}
+
+# NETLIST
+# The hierarchy is kept, so that each partition takes its own parasitics
+# under its instance name.
+read_verilog $::env(POWER_PART_NETLIST)
+read_verilog $::env(POWER_TOP_NETLIST)
+link_design -hier dar_top
+set ::clock_tree_built 1
+read_sdc constraints/dar_top.sdc
+
+# PARASITICS
+# The synthesized top has no parasitics of its own, only the partitions'.
+if {$::env(POWER_TOP_SPEF) ne ""} {
+    read_spef $::env(POWER_TOP_SPEF)
+}
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+    read_spef -path $part $::env(POWER_PART_SPEF)
+}
+
+# ACTIVITY AND POWER
+read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_ACTIVITY)
+set report $::env(POWER_REPORT)
+report_parasitic_annotation > $report
+report_activity_annotation >> $report
+report_power -digits 6 >> $report
