@@ -61,3 +61,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - 34,336 cells, die 8254 x 4042 um
+   * - ``own_checks``
+     - both
+     - own checks
+     - +0.590 (flat)
+     - 0
+     - -0.146 (flat, shift)
+     - n/a
+     - n/a
+     - idle power 58.4%, IR 1.350%
