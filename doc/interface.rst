@@ -6,7 +6,7 @@ The receiver takes eight complex sub-bands on a 32-bit sample bus, despreads up 
 Top-level ports
 ---------------
 
-All ports are on pads. The pad order is in the pad order table of the plan.
+All ports are on pads, in the order given by the pad order document (Pad order).
 
 ========================  =====  =======  ====================================================
 Port                      Dir    Clock    Function

@@ -92,7 +92,7 @@ The partition's grid is on Metal5 and TopMetal1, and signals route on Metal1 to 
 
 Top. The four partitions stand in a row, west to east, with channels of at most 40 um. A spine north of the row, between the partitions' pin edges and the north pads, holds the top's logic. Input capture and the detector with its history RAM sit at the west end, the allocator, directory and APB slave at the centre under the APB pads, and the symbol queue and output stage at the east end. The broadcast bus runs along the spine and stops at each partition. The ``clk`` trunk comes up from the south pad through the central channel to the spine. TopMetal2 carries the core ring and straps over the partitions, joined to their TopMetal1 pins by a macro grid. The top routes signals up to TopMetal1.
 
-The die is pad-limited. IHP I/O cells are 80 um wide and 180 um deep. The north side carries 82 APB signals and 12 supply pads, 94 cells, so the die is about 8.0 mm wide. The west side carries 34 signals and 8 supply pads, which sets the height at about 3.7 mm. The pad order is in its own document (Pad order).
+The die is pad-limited. IHP I/O cells are 80 um wide and 180 um deep, and each side also loses 70 um of bond pad and 70 um of seal margin outside the cells. The north side carries 82 APB signals and 12 supply pads, 94 cells at an 81 um pitch with their fillers, so the die is 8254 um wide. The west side carries 34 signals and 8 supply pads, 42 cells, which sets the height at 4042 um. The core lies 60 um inside the pads, 7494 x 3277 um, and holds the row of four partitions (6780 um with three channels of 39.96 um) with 357 um to spare at each end. The pad order is in its own document (Pad order).
 
 Timing across the hierarchy
 ---------------------------
