@@ -11,7 +11,7 @@ foreach memory $memories {
     read_lef $kit_ref/sg13g2_sram/lef/$memory.lef
 }
 
-# Typical corner, because the specification names none for power.
+# Power is taken at the typical corner (1.2 V, 25 C).
 read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach memory $memories {
@@ -24,7 +24,10 @@ foreach memory $memories {
 read_verilog $::env(POWER_PART_NETLIST)
 read_verilog $::env(POWER_TOP_NETLIST)
 link_design -hier dar_top
-set ::clock_tree_built 1
+
+# The synthesized top has no clock tree, and one pad would drive every top
+# flop through a slope of nanoseconds, so its clocks are left ideal.
+set ::clock_tree_built [expr {$::env(POWER_TOP_SPEF) ne ""}]
 read_sdc constraints/dar_top.sdc
 
 # PARASITICS
