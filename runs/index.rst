@@ -69,4 +69,4 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - -0.146 (flat, shift)
      - n/a
      - n/a
-     - idle power 58.4%, IR 1.350%
+     - idle power 59.1%, IR 1.358%
