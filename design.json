@@ -85,7 +85,9 @@
       "+test=link",
       "+test=regs",
       "+test=spreading",
-      "+test=workload_release +seed=3 +sample_gap=50 +watchdog_us=600"
+      "+test=workload_release +seed=3 +sample_gap=50 +watchdog_us=600",
+      "+test=slot_reuse,staged_free +watchdog_us=900",
+      "+test=preamble_once,report_collection +watchdog_us=600"
     ],
     "timescale": "1ns/1ps"
   },

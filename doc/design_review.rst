@@ -3,6 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below was shown by a failing case, and the plan was changed as stated. The last column names the test or run that covers the fix.
 
+R11 to R16 come from a second reading of the plan and the requirements. Each was turned into a directed test and run on the design as built. Those that held only for the plan say so, and their tests stay in.
+
+The ``preamble_once`` run also showed a fault of the RTL rather than the plan. The top granted a partition again in the cycle after a take, on a ``pq_valid`` that still showed the report just taken, and acknowledged the next report one cycle before it appeared, so that report was lost without a count. The top now waits two cycles, as the interface document states, and testbench run ``report_collection`` covers it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 34 7 30 25
@@ -30,8 +34,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R4
      - Each handoff added lag that nothing recovered. A replacement served one frame later added 64 sample times, so a late arrival and two handoffs overran the 256-sample ring.
      - medium
-     - Built as a hold rule rather than by advancing the handed state. A record is served only when its lag is at least 64 sample times, and a replacement continues from the handed time index with no gap. A user's lag then never grows past the larger of its starting lag and 127 sample times, and no sample is skipped or repeated.
-     - testbench run ``link`` (repeated handoffs to the worst record position, checking the lag window and the report stream)
+     - Built as a hold rule rather than by advancing the handed state. A record is served only when its lag is at least 64 sample times, and a replacement continues from the handed time index with no gap, so no sample is skipped or repeated. A handoff to one of the two records after the old one still adds 8 or 16 sample times, which R12 bounds.
+     - testbench run ``link`` (repeated handoffs, checking the lag window and the report stream); partition case ``handoff``
    * - R5
      - With ``rst_n`` low and ``presetn`` high an APB access to core state never got ``pready``, and a request open across a core reset ran on the freshly reset state.
      - medium
@@ -62,3 +66,33 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - At least 64 chips per symbol and at most one chip per sample, so the port is at most half loaded. A full queue drops and counts.
      - testbench run ``workload`` at 64 users and 64 chips per symbol, with no dropped report
+   * - R11
+     - A new user in a reused slot could inherit the old user's reload flag, link and rate words, and after power-up the random contents of the bank, while a simulation with zeroed memories passes.
+     - high
+     - None needed as built. Pending reloads, links and the fresh flag are held in the partition and dropped by the new user's header, and a fresh record reads none of words 1 to 7, so its first block runs at carrier rate 0 and the nominal code rate.
+     - partition case ``reuse`` (every bank word random, a release then a claim, and a reload still pending at the free); testbench run ``slot_reuse``, also from a random start of every memory and flop
+   * - R12
+     - A handoff advanced the handed state to the replacement's block and skipped up to 64 samples without a flag. As built the handed state skips nothing, but a replacement at the next record is first served nine blocks after the old one, so a chain of such handoffs added 8 sample times of lag each until the lane read overwritten samples.
+     - high
+     - Link lag limit: a reload whose replacement would start at a lag above 247 sample times is dropped, and the user stays in its slot.
+     - partition cases ``handoff`` (seven link positions, every read checked against the sample written at that time) and ``handoff_lag`` (54 handoffs on both sides of the limit)
+   * - R13
+     - One preamble could claim two or more slots. A user half a chip between two tested phases, or a phase tested again within the 128-sample preamble, gave a second report once ``HOLDOFF`` was 64 or less.
+     - medium
+     - The hold after a report is at least 160 sample times whatever ``HOLDOFF`` holds, which covers every window that overlaps one preamble.
+     - testbench run ``preamble_once`` (users on a phase and half a chip late, ``HOLDOFF`` 256, 128, 64 and 16)
+   * - R14
+     - An arrival written while the lane fetched the record could be served with the previous user's header.
+     - high
+     - None needed as built. A header in the partition's input register at any cycle from cycle 0 of block ``b - 1`` holds the record at block ``b``, so the fetch that may have missed it is never used.
+     - partition case ``arrival`` (the arrival at each of the 512 cycles of a frame, for three records, with an old header in place)
+   * - R15
+     - A staged slot whose handoff was abandoned, or whose reserve reply was lost to ``presetn``, could never be freed, and each such case took a slot until ``rst_n``.
+     - medium
+     - None needed as built. ``CMD`` free returns any slot to free, ``SLOT_MAP`` shows staged slots, and a handoff to a slot that is no longer staged frees the old slot and counts in ``LINK_ERRORS``.
+     - testbench run ``staged_free`` (a freed replacement, ``presetn`` around a reserve, free before and after the handed words, then 64 arrivals)
+   * - R16
+     - A sky130 ring of two 512-word macros needs a bank select delayed by one cycle, which is a flop in the wrapper or an unequal flop count between the kits.
+     - low
+     - Not applicable as built. The sky130 ring is four 1024x8 macros side by side, one byte lane each, so there is no read mux and no select flop.
+     - port comparison (equal flops per clock domain, every memory mapped)

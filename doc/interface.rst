@@ -184,7 +184,7 @@ At the start of block ``b`` the lane serves record ``b`` only if all of these ho
 
 Otherwise it is held: nothing is read from the ring, no state changes and nothing is written back. A held new record is served in a later frame. The lag rule keeps every sample that a block reads written and not yet overwritten: a block reads 64 sample times while 8 arrive, and the ring keeps 256. A user's lag then stays fixed from frame to frame, between 64 and 255 sample times.
 
-The lane keeps, per record, a fresh flag, set by an arrival header or an activation and cleared when the record is first served or when either handoff word for it enters the partition's input register. A fresh record is initialised from its header when served, as below. The loop filter then writes its rate words, so they hold valid values by its next fetch.
+The lane keeps, per record, a fresh flag, set by an arrival header or an activation and cleared when the record is first served or when either handoff word for it enters the partition's input register. A fresh record is initialised from its header when served, as below. The loop filter then writes its rate words, so they hold valid values by its next fetch. A fresh record reads none of words 1 to 7, and the fresh flag, pending requests and links are held in the partition rather than in the record, so nothing that a previous user or power-up left in the bank reaches a new user.
 
 Despreading
 -----------
@@ -220,8 +220,9 @@ Boundary requests, handoff and release
 
 A boundary request names a live slot and is held in the partition until the end of the first block of that record that ends after the request enters the partition, when the lane applies it. That is the current block if the request arrives during it. A reload is applied only at the end of a block ``b`` that the lane began with the record's current state: the record's live bit was set in cycle 0 of the block, and no arrival header, handoff word or activation for the record was in the partition's input register from cycle 0 of block ``b - 1`` to cycle 0 of block ``b + 1``, nor still queued at cycle 0 of block ``b - 1``. At the end of any other block the reload stays pending for the record's next block. The handed state of a held block is its state at the start of the block, which for a fresh record is its initial state from the header. A request to a slot whose live bit is clear in cycle 0 of the next block is dropped. A later request of either kind replaces an unapplied one for the same record, and a new header rewrite anywhere in the lane replaces the lane's pending rewrite. An arrival header, activation or handoff word for a record drops the record's pending reload, the lane's pending header rewrite if it names the record, and every word of the record's write-back not yet written, from the cycle in which it is in the partition's input register. A request that enters the partition after it is kept.
 
-* Reload with a link: the old slot's state (words 3 and 4 after the block, or at its start for a held block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat, and its lag stays in the window. Its first report has the partial bit set.
+* Reload with a link: the old slot's state (words 3 and 4 after the block, or at its start for a held block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat. Its first report has the partial bit set.
 * Reload with a null link: the old slot is released. The release report carries words 3 and 4 as well, and the top ignores them.
+* Link lag limit: the replacement's lag at its first block must stay within the ring. When the reload is applied at the end of the old record's block ``b``, the lane takes the lag ``(W - t) mod 256`` at cycle 0 of block ``b + 1``, with ``t`` the handed time index, and adds 8 sample times for each block until the replacement's first block position. That position is 7 blocks later for the same record in another lane, 8 for the next record, 9 for the record after it (both are first served a frame later, because the handed words land after their fetch), and ``d - 1`` for a record ``d`` = 3 to 7 positions on. If the sum exceeds 247, the reload is dropped: no boundary report is sent, the old user stays live and is served and written back as before, and the linked slot stays staged. The host sees the drop in ``SLOT_MAP`` a frame later and can link to another slot. Without this limit, repeated handoffs to the next record add 8 sample times of lag each until the lane reads overwritten samples.
 * Header rewrite: the lane writes the new word 0 with the record's write-back, after the state words, even after a held block. The new sub-band and spreading select take effect from the record's next block, and the new code index from the next symbol end, when G2 is reloaded. A smaller spreading select must not be written while the chip count exceeds the new length. Each lane holds one pending rewrite, and a newer one replaces it.
 
 Arrivals
@@ -233,7 +234,7 @@ The detector looks for a 32-chip preamble, ``PREAMBLE = 32'h52E6B438`` with chip
 
 A chip of 0 counts as +1 and 1 as -1, as in the despreader.
 
-Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``) and holds that sub-band off for ``HOLDOFF`` sample times. A pass yields at most two reports, in consecutive cycles, the lower sub-band first. The detector reports from the first pass that starts once 40 sample times have been written after reset. The holdoff counts sample times from the report and a new report reloads it.
+Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``) and holds that sub-band off for ``HOLDOFF`` sample times, or for 160 if ``HOLDOFF`` is smaller. Every window that overlaps one preamble starts within 160 sample times of the first such window, so one preamble claims one slot whatever the host writes. A pass yields at most two reports, in consecutive cycles, the lower sub-band first. The detector reports from the first pass that starts once 40 sample times have been written after reset. The holdoff counts sample times from the report and a new report reloads it.
 
 The carrier octant ``o`` of ``(I, Q)``: with ``I > 0, Q >= 0``: ``Q < I ? 0 : 1``; with ``I <= 0, Q > 0``: ``-I < Q ? 2 : 3``; with ``I < 0, Q <= 0``: ``-Q < -I ? 4 : 5``; with ``I >= 0, Q < 0``: ``I < -Q ? 6 : 7``; and 0 for ``I = Q = 0``.
 
@@ -256,7 +257,7 @@ Offset   Name                Side  Access  Fields
                                            reset 0
 0x00C    ``STATUS``          core  RO      [6:0] free slots, [14:8] live slots
 0x010    ``THRESHOLD``       core  RW      [13:0] detection threshold, reset ``14'h3FFF``
-0x014    ``HOLDOFF``         core  RW      [9:0] sample times, reset 256
+0x014    ``HOLDOFF``         core  RW      [9:0] sample times, reset 256; a hold below 160 acts as 160
 0x018    ``CMD``             core  WO      [2:0] command, [13:8] slot, [22:16] link, see below
 0x01C    ``RESULT``          core  RO      [6] valid, [5:0] slot: result of the last reserve
 0x020    ``REC_ADDR``        core  RW      [5:0] slot, [10:8] word
@@ -334,7 +335,7 @@ Port                   Dir   Function
 ``scan_out[1:0]``      out   scan outputs, tied low until the chains are stitched
 =====================  ====  ===================================================================
 
-The top sends a host write or read only when the previous one is done. ``pq_ready`` comes from a register of the top, and a report is taken in a cycle in which ``pq_valid`` and ``pq_ready`` are both high. The partition shows its next report, or ``pq_valid`` low, from the second cycle after, so the top never acknowledges a partition in two consecutive cycles. Boundary reports leave in cycle 2 (lane 0) and cycle 3 (lane 1) of the next block. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
+The top sends a host write or read only when the previous one is done. ``pq_ready`` comes from a register of the top, and a report is taken in a cycle in which ``pq_valid`` and ``pq_ready`` are both high. The partition shows its next report, or ``pq_valid`` low, from the second cycle after. The top therefore leaves a partition out of its round robin for the two cycles after it gave it ``pq_ready``, since a grant on the ``pq_valid`` of the cycle after a take would acknowledge a report that appears a cycle later. Boundary reports leave in cycle 2 (lane 0) and cycle 3 (lane 1) of the next block. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
 
 Model checking
 --------------

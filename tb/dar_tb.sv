@@ -5,13 +5,21 @@ package dar_tb_pkg;
   import dar_model_pkg::*;
 
   // BENCH SIZES
-  localparam int SAMPLE_TIMES = 6144;
+  localparam int SAMPLE_TIMES = 10240;
+  localparam int TEST_SAMPLE_TIMES = 6144;     // part of the buffer that one test may use
   localparam int DELTA_SPAN = 48;              // candidate offsets between bench and receiver sample times
   localparam int MAX_HYPOTHESES = 512;
 
   localparam int EVENT_REWRITE = 0;
   localparam int EVENT_HANDOFF = 1;
   localparam int EVENT_STOP = 2;
+
+  // Preamble level at sample n of its start, for a unit amplitude.
+  function automatic real preamble_level(input int n, input bit half_late);
+    real chip = n >= 0 && n < 128 ? real'(preamble_sign(n)) : 0.0;
+    real previous = n >= 1 && n < 129 ? real'(preamble_sign(n - 1)) : 0.0;
+    return half_late ? (chip + previous) / 2.0 : chip;
+  endfunction
 
   // SAMPLE STREAM
   class sample_stream;
@@ -22,6 +30,7 @@ package dar_tb_pkg;
     realtime drive_time[SAMPLE_TIMES];
     real noise_sigma = 3.0;
     int now_index = 0;             // sample time being driven
+    int end_index = TEST_SAMPLE_TIMES;  // end of the current test's part of the buffer
     int quantized = 0;             // sample times fixed so far
     bit [31:0] random_state = 32'h1234_5678;
     int errors = 0;
@@ -82,7 +91,7 @@ package dar_tb_pkg;
         g1 = g1_step(g1);
         g2 = g2_step(g2);
       end
-      for (int time_index = start; time_index < SAMPLE_TIMES; time_index++) begin
+      for (int time_index = start; time_index < end_index; time_index++) begin
         int chip = ((time_index - start) * 15) / 16;
         int symbol = chip / length;
         real angle = phase + 6.283185307 * cycles_per_sample * (time_index - start);
@@ -94,11 +103,25 @@ package dar_tb_pkg;
       end
     endfunction
 
-    // Preamble sent four times at one chip per sample.
-    function void add_preamble(input int band, input int start, input real amplitude, input real phase);
+    // Signals of an earlier test end before the next sample time to be fixed, and the next test gets its own
+    // part of the buffer.
+    function void clear_ahead();
+      for (int band = 0; band < 8; band++) begin
+        for (int time_index = quantized; time_index < SAMPLE_TIMES; time_index++) begin
+          level_i[band][time_index] = 0.0;
+          level_q[band][time_index] = 0.0;
+        end
+      end
+      end_index = quantized + TEST_SAMPLE_TIMES < SAMPLE_TIMES ? quantized + TEST_SAMPLE_TIMES : SAMPLE_TIMES;
+    endfunction
+
+    // Preamble sent four times at one chip per sample. Half a chip late, each sample is the mean of two
+    // adjacent chips, so the preamble spreads over 129 samples.
+    function void add_preamble(input int band, input int start, input real amplitude, input real phase,
+                               input bit half_late = 1'b0);
       if (start < quantized) fail("preamble starts in the past");
-      for (int n = 0; n < 128; n++) begin
-        real sign = real'(preamble_sign(n));
+      for (int n = 0; n < 128 + int'(half_late); n++) begin
+        real sign = preamble_level(n, half_late);
         level_i[band][start + n] += amplitude * sign * $cos(phase);
         level_q[band][start + n] += amplitude * sign * $sin(phase);
       end
@@ -395,6 +418,18 @@ package dar_tb_pkg;
       return user;
     endfunction
 
+    // Users of an earlier test were checked when it finished, so the next test numbers its users from 0.
+    function void clear_users();
+      users.delete();
+      foreach (slot_user[k]) slot_user[k] = -1;
+      foreach (pending_reports[k]) pending_reports[k].delete();
+    endfunction
+
+    // The slot's user has stopped for good, so its next reports wait for the next user.
+    function void release_slot(input int slot);
+      slot_user[slot] = -1;
+    endfunction
+
     // Another slot carries the user from a handoff on.
     function void follow(input user_track user, input int slot);
       foreach (users[u]) if (users[u] == user) slot_user[slot] = u;
@@ -616,8 +651,8 @@ module dar_tb;
   always @(negedge smp_clk) begin
     automatic int pair = beat % 4;
     automatic int time_index = beat / 4;
-    if (time_index >= SAMPLE_TIMES) begin
-      fail("sample stream ran past the bench's buffer");
+    if (time_index >= stream.end_index) begin
+      fail("sample stream ran past the test's part of the buffer");
       finish_bench();
     end
     if (pair == 0) stream.quantize(time_index, $realtime);
@@ -1014,8 +1049,11 @@ module dar_tb;
     user = scoreboard.add_user(name, slot, header, start, needed, $realtime);
   endtask
 
+  // The limits of wait_reports and wait_delta count from the sample time at which the test began.
+  int test_start = 0;
+
   task automatic wait_reports(input int count, input int limit_sample);
-    while (!scoreboard.all_reported(count) && stream.now_index < limit_sample) @(negedge smp_clk);
+    while (!scoreboard.all_reported(count) && stream.now_index < test_start + limit_sample) @(negedge smp_clk);
     if (!scoreboard.all_reported(count))
       fail($sformatf("users still short of %0d reports at sample time %0d", count, stream.now_index));
   endtask
@@ -1026,7 +1064,7 @@ module dar_tb;
   endtask
 
   task automatic wait_delta(input int limit_sample);
-    while (!scoreboard.delta_known && stream.now_index < limit_sample) @(negedge smp_clk);
+    while (!scoreboard.delta_known && stream.now_index < test_start + limit_sample) @(negedge smp_clk);
     check(scoreboard.delta_known, "the receiver's sample time 0 was not found");
   endtask
 
@@ -1180,7 +1218,7 @@ module dar_tb;
     plan_users(16, stream.now_index + 20, 10, 0);
     reg_write(REG_CTRL, 32'h1);
     reg_expect(REG_THRESHOLD, 32'h3FFF);
-    wait_sample(200);
+    wait_sample(test_start + 200);
     start_count = report_count;
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     repeat (4096) @(posedge clk);
@@ -1740,19 +1778,435 @@ module dar_tb;
     end
     start_planned_users(6, 1);
     for (int u = 0; u < 2; u++) check_record_words(scoreboard.users[u], u, 6);
-    foreach (scoreboard.users[u]) wait_user(scoreboard.users[u], u == 5 ? 1 : 2, 3000);
+    foreach (scoreboard.users[u]) wait_user(scoreboard.users[u], u == 5 ? 1 : 2, test_start + 3000);
     foreach (scoreboard.users[u]) check(scoreboard.users[u].matched >= 1, $sformatf("%s has no report", scoreboard.users[u].name));
     finish_checks();
   endtask
 
+  // SLOT MAP AND COUNTS
+  bit [1:0] map_state[64];         // SLOT_MAP as last read
+
+  task automatic read_slot_map();
+    bit [31:0] data;
+    for (int word = 0; word < 4; word++) begin
+      reg_read(REG_SLOT_MAP + 12'(4 * word), data);
+      for (int k = 0; k < 16; k++) map_state[16 * word + k] = data[2 * k +: 2];
+    end
+  endtask
+
+  // SLOT_MAP and STATUS agree on the counts, and every slot is free, staged or live.
+  task automatic expect_slot_counts(input int free_slots, input int staged_slots, input int live_slots,
+                                    input string label);
+    int counted[4] = '{0, 0, 0, 0};
+    bit [31:0] status;
+    read_slot_map();
+    foreach (map_state[k]) counted[map_state[k]]++;
+    reg_read(REG_STATUS, status);
+    check(counted[0] + counted[1] + counted[2] == 64,
+          $sformatf("%s: free, staged and live slots add to %0d", label, counted[0] + counted[1] + counted[2]));
+    check(counted[0] == free_slots && counted[1] == staged_slots && counted[2] == live_slots,
+          $sformatf("%s: SLOT_MAP has %0d free, %0d staged, %0d live, expected %0d, %0d, %0d", label, counted[0],
+                    counted[1], counted[2], free_slots, staged_slots, live_slots));
+    check(int'(status[6:0]) == counted[0] && int'(status[14:8]) == counted[2],
+          $sformatf("%s: STATUS reads %0d free and %0d live, SLOT_MAP %0d and %0d", label, status[6:0],
+                    status[14:8], counted[0], counted[2]));
+  endtask
+
+  // Slots that were free in previous_map and are live now were claimed by arrivals. Each becomes a user of the
+  // scoreboard, and its directory entry is returned.
+  task automatic adopt_claims(input bit [1:0] previous_map[64], input int reference, input int needed,
+                              output int slots[$], output bit [63:0] entries[$], output user_track users[$]);
+    read_slot_map();
+    slots.delete();
+    entries.delete();
+    users.delete();
+    for (int slot = 0; slot < 64; slot++) begin
+      bit [63:0] entry;
+      if (previous_map[slot] != SLOT_FREE || map_state[slot] != SLOT_LIVE) continue;
+      directory_read(slot, entry);
+      slots.push_back(slot);
+      entries.push_back(entry);
+      users.push_back(scoreboard.add_user($sformatf("arrival in slot %0d", slot), slot, {36'd0, entry[27:0]},
+                                          reference, needed, $realtime));
+    end
+  endtask
+
+  // A NEW USER IN A REUSED SLOT
+  // Slot 5 is released by a null link after its user has run long enough for the loop filter to leave rate
+  // words of its own. An arrival then claims slot 5, and its user must start from its header alone.
+  task automatic test_slot_reuse();
+    user_track claimed[$];
+    bit [63:0] word1, word2;
+    int start;
+    start_up();
+    record_read(5, 1, word1);
+    record_read(5, 2, word2);
+    $display("slot 5 before any user: word 1 0x%016h, word 2 0x%016h", word1, word2);
+    plan_users(6, stream.now_index + 80, 20, 0);
+    start_planned_users(6, 4);
+    wait_reports(4, 1600);
+    record_read(5, 1, word1);
+    record_read(5, 2, word2);
+    $display("slot 5 of its first user: word 1 0x%016h, word 2 0x%016h", word1, word2);
+    check(word1 != 0 && word2 != {32'd0, 7'd0, CODE_NOMINAL}, "the first user of slot 5 left no rate words of its own");
+
+    command(CMD_RELOAD, 5, 0);
+    scoreboard.add_event(scoreboard.users[5], EVENT_STOP, 5, '0, '0, '0, $realtime);
+    wait_sample(stream.now_index + 160);
+    expect_slot_state(5, SLOT_FREE, "released slot");
+    expect_slot_counts(59, 0, 5, "after the release");
+
+    // new user on sub-band 6: preamble, then data on code 5 with a carrier offset
+    reg_write(REG_THRESHOLD, 1200);
+    reg_write(REG_CTRL, 32'h101);
+    start = stream.now_index + 40;
+    stream.add_preamble(6, start, 50.0, 2.0);
+    stream.add_user_signal(6, start + 128, 14.0, 0.0006, 2.0, 5, 0);
+    expect_arrivals('{6}, start, '{5}, 1200, 0, 8, claimed);
+    check_record_words(claimed[0], 5, 6);
+    wait_user(claimed[0], 8, stream.now_index + 1200);
+    expect_slot_state(5, SLOT_LIVE, "slot 5 of the new user");
+    expect_slot_counts(58, 0, 6, "with the new user");
+    finish_checks();
+  endtask
+
+  // ONE PREAMBLE, ONE SLOT
+  localparam int PREAMBLE_THRESHOLD = 1000;
+  localparam real ON_PHASE_AMPLITUDE = 40.0;   // full window 1280, best other phase 480
+  localparam real HALF_CHIP_AMPLITUDE = 90.0;  // both phases 1260, best other phase 720
+  localparam int HOLD_FLOOR = 160;             // shortest hold in sample times, whatever HOLDOFF holds
+
+  // Reports that the detector rules give for a preamble alone, without noise, on one sub-band. The passes
+  // of pair q and group g start their windows at schedule + 4q + 16g modulo 64 in bench sample times.
+  // A report within hold sample times of the last is held off.
+  function automatic int preamble_reports(input int band, input int start, input bit half_late, input int schedule,
+                                          input int hold, output string windows);
+    real amplitude = half_late ? HALF_CHIP_AMPLITUDE : ON_PHASE_AMPLITUDE;
+    int pair = band / 2;
+    int first = start - 40;
+    int last_report = -1000;
+    int reports = 0;
+    windows = "";
+    first += ((schedule + 4 * pair - first) % 16 + 16) % 16;
+    for (int tau0 = first; tau0 < start + 170; tau0 += 16) begin
+      int group = (((tau0 - schedule - 4 * pair) % 64 + 64) % 64) / 16;
+      real best = -1.0;
+      int best_phase = 0;
+      for (int phase_index = 8 * group; phase_index < 8 * group + 8; phase_index++) begin
+        real sum = 0.0;
+        for (int n = 0; n < 32; n++)
+          sum += preamble_level(tau0 + n - start, half_late) * real'(preamble_sign(n + phase_index));
+        sum = sum < 0.0 ? -sum * amplitude : sum * amplitude;
+        if (sum > best) begin
+          best = sum;
+          best_phase = phase_index;
+        end
+      end
+      if (best >= real'(PREAMBLE_THRESHOLD)) begin
+        bit held = tau0 - last_report < hold;
+        windows = {windows, $sformatf(" %0d:%0d%s", tau0 - start, best_phase, held ? "(held)" : "")};
+        if (!held) begin
+          reports++;
+          last_report = tau0;
+        end
+      end
+    end
+    return reports;
+  endfunction
+
+  task automatic test_preamble_once();
+    int holdoffs[4] = '{256, 128, 64, 16};
+    int schedule = -1;
+    int claims_total = 0;
+    int next_base;
+    start_up();
+    plan_users(1, stream.now_index + 80, 20, 0);
+    start_planned_users(1, 2);
+    wait_delta(1200);
+    reg_write(REG_THRESHOLD, PREAMBLE_THRESHOLD);
+    reg_write(REG_CTRL, 32'h1);
+    next_base = stream.now_index + 40;
+
+    foreach (holdoffs[round]) begin
+      int holdoff = holdoffs[round];
+      int starts[8], predicted[8], claims[8];
+      string windows[8];
+      bit [1:0] previous_map[64];
+      int slots[$];
+      bit [63:0] entries[$];
+      user_track users[$];
+      bit [31:0] arrivals_before, data;
+      int base, latest;
+      int hold = holdoff < HOLD_FLOOR ? HOLD_FLOOR : holdoff;
+
+      if (holdoff != 256) reg_write(REG_HOLDOFF, holdoff);
+      read_slot_map();
+      previous_map = map_state;
+      reg_read(REG_ARRIVALS, arrivals_before);
+
+      // All sub-bands at once in the first round, so that two users in one pass and in other pairs arrive
+      // together. Later each start is the one that gives the most reports under HOLDOFF alone, so that the
+      // hold floor is what keeps it to one claim.
+      wait_sample(next_base - 40);
+      base = stream.now_index + 40;
+      latest = base;
+      for (int band = 0; band < 8; band++) begin
+        bit half_late = band[0];
+        starts[band] = base;
+        if (schedule >= 0) begin
+          int most = -1;
+          for (int offset = 0; offset < 64; offset++) begin
+            string unused;
+            int count = preamble_reports(band, base + offset, half_late, schedule, holdoff, unused);
+            if (count > most) begin
+              most = count;
+              starts[band] = base + offset;
+            end
+          end
+        end
+        stream.add_preamble(band, starts[band], half_late ? HALF_CHIP_AMPLITUDE : ON_PHASE_AMPLITUDE, 0.0,
+                            half_late);
+        if (starts[band] > latest) latest = starts[band];
+      end
+      wait_sample(latest + 129 + LATENCY_LIMIT + LATENCY_MARGIN + 40);
+
+      adopt_claims(previous_map, base + 64, 0, slots, entries, users);
+      reg_read(REG_ARRIVALS, data);
+      check(int'(data - arrivals_before) == slots.size(),
+            $sformatf("HOLDOFF %0d: ARRIVALS went up by %0d for %0d newly live slots", holdoff,
+                      data - arrivals_before, slots.size()));
+      foreach (claims[band]) claims[band] = 0;
+      foreach (entries[k]) begin
+        int band = int'(entries[k][2:0]);
+        int phase_index = int'(entries[k][15:11]);
+        int tau0 = scoreboard.bench_time((int'(entries[k][10:3]) - ((32 - phase_index) % 32) + 256) % 256,
+                                         scoreboard.delta, starts[band] + 48);
+        int found = ((tau0 - 4 * (band / 2) - 16 * (phase_index / 8)) % 64 + 64) % 64;
+        claims[band]++;
+        $display("HOLDOFF %0d: slot %0d claimed for sub-band %0d, phase %0d, window at %0d from the preamble start",
+                 holdoff, slots[k], band, phase_index, tau0 - starts[band]);
+        if (schedule < 0) schedule = found;
+        else if (found != schedule)
+          $display("  pass schedule from this claim is %0d, from the first %0d", found, schedule);
+      end
+      for (int band = 0; band < 8; band++) begin
+        predicted[band] = schedule < 0 ? -1
+                        : preamble_reports(band, starts[band], band[0], schedule, hold, windows[band]);
+        $display("HOLDOFF %0d: %s preamble on sub-band %0d at sample time %0d claimed %0d slots, rules give %0d, windows%s",
+                 holdoff, band[0] ? "half-chip" : "on-phase", band, starts[band], claims[band], predicted[band],
+                 windows[band]);
+        check(predicted[band] == 1, $sformatf("HOLDOFF %0d: the rules give %0d claims for sub-band %0d", holdoff,
+                                              predicted[band], band));
+        check(claims[band] == 1, $sformatf("HOLDOFF %0d: %s preamble on sub-band %0d claimed %0d slots", holdoff,
+                                           band[0] ? "half-chip" : "on-phase", band, claims[band]));
+      end
+      claims_total += slots.size();
+      expect_slot_counts(63 - claims_total, 0, 1 + claims_total, $sformatf("HOLDOFF %0d", holdoff));
+      next_base = stream.now_index + 256 + 40;
+    end
+    reg_expect(REG_ARRIVALS, claims_total);
+    reg_expect(REG_ARRIVAL_DROPS, 0);
+    finish_checks();
+  endtask
+
+  // A STAGED SLOT IS FREEABLE
+  task automatic test_staged_free();
+    user_track claimed[$], user;
+    int slot, given, start, staged;
+    bit valid, error, aborted;
+    bit [31:0] data;
+    bit [63:0] words[3];
+    start_up();
+    plan_users(4, stream.now_index + 80, 20, 0);
+    start_planned_users(4, 3);
+    wait_reports(3, 1400);
+    words[1] = 64'd0;
+    words[2] = {32'd0, 7'd0, CODE_NOMINAL};
+
+    // replacement for user 3 staged, then user 3 released with a null link, then the replacement freed
+    reserve(slot, valid);
+    check(valid && slot == 4, $sformatf("reserve gave slot %0d, valid %0d", slot, valid));
+    words[0] = make_header(plan_band[3], 0, 0, 0, plan_code[3], 0);
+    foreach (words[word]) record_write(4, word, words[word]);
+    command(CMD_RELOAD, 3, 0);
+    scoreboard.add_event(scoreboard.users[3], EVENT_STOP, 3, '0, '0, '0, $realtime);
+    wait_sample(stream.now_index + 160);
+    expect_slot_state(3, SLOT_FREE, "released slot");
+    expect_slot_state(4, SLOT_STAGED, "replacement after the release");
+    expect_slot_counts(60, 1, 3, "staged replacement");
+    command(CMD_FREE, 4);
+    expect_slot_state(4, SLOT_FREE, "freed replacement");
+    expect_slot_counts(61, 0, 3, "replacement freed");
+
+    // the two free slots taken by two arrivals in one pass
+    reg_write(REG_THRESHOLD, 1200);
+    reg_write(REG_CTRL, 32'h101);
+    start = stream.now_index + 40;
+    stream.add_preamble(6, start, 50.0, 0.7);
+    stream.add_preamble(7, start, 50.0, 3.9);
+    expect_arrivals('{6, 7}, start, '{3, 4}, 1200, 0, 2, claimed);
+    reg_write(REG_CTRL, 32'h0);
+    expect_slot_counts(59, 0, 5, "after the arrivals");
+
+    // APB reset between the reserve and the RESULT read: the host finds the staged slot in SLOT_MAP
+    command(CMD_RESERVE, 0);
+    @(posedge pclk);
+    #5.0;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    presetn <= 1'b1;
+    read_slot_map();
+    staged = -1;
+    foreach (map_state[k]) if (map_state[k] == SLOT_STAGED) staged = k;
+    check(staged == 5, $sformatf("after an APB reset slot %0d is staged, expected 5", staged));
+    reg_expect(REG_RESULT, 32'h45);
+    expect_slot_counts(58, 1, 5, "reserve across an APB reset");
+    command(CMD_FREE, staged);
+    expect_slot_counts(59, 0, 5, "staged slot freed after an APB reset");
+
+    // APB reset during the reserve write: it may or may not be staged, and is freed either way
+    fork
+      begin
+        @(posedge pclk);
+        apb_now(1'b1, REG_CMD, 32'(CMD_RESERVE), data, error, aborted);
+        check(aborted, "the reserve open at the APB reset was not cut off");
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #5.0;
+        presetn = 1'b0;
+      end
+    join
+    repeat (4) @(posedge pclk);
+    presetn <= 1'b1;
+    read_slot_map();
+    staged = 0;
+    foreach (map_state[k]) begin
+      if (map_state[k] != SLOT_STAGED) continue;
+      check(k == 5, $sformatf("slot %0d staged by a reserve cut off by an APB reset", k));
+      staged++;
+      command(CMD_FREE, k);
+    end
+    $display("reserve cut off by an APB reset staged %0d slots", staged);
+    expect_slot_counts(59, 0, 5, "after a reserve cut off by an APB reset");
+
+    // free of the staged target before the handed words: the link fails, slot 1 is freed and counted
+    reserve(given, valid);
+    check(valid && given == 5, $sformatf("reserve gave slot %0d", given));
+    words[0] = make_header(plan_band[1], 0, 0, 0, plan_code[1], 0);
+    foreach (words[word]) record_write(5, word, words[word]);
+    wait_block(2);
+    command(CMD_RELOAD, 1, 64 + 5);
+    command(CMD_FREE, 5);
+    scoreboard.add_event(scoreboard.users[1], EVENT_STOP, 1, '0, '0, '0, $realtime);
+    wait_sample(stream.now_index + 160);
+    expect_slot_state(1, SLOT_FREE, "source of a handoff to a freed slot");
+    expect_slot_state(5, SLOT_FREE, "target freed before its handoff");
+    reg_expect(REG_LINK_ERRORS, 1);
+    expect_slot_counts(60, 0, 4, "after a handoff to a freed slot");
+
+    // free of the target after it turned live: the user stops there
+    user = scoreboard.users[2];
+    reserve(given, valid);
+    check(valid && given == 1, $sformatf("reserve gave slot %0d", given));
+    words[0] = make_header(plan_band[2], 0, 0, 0, plan_code[2], 0);
+    foreach (words[word]) record_write(1, word, words[word]);
+    command(CMD_RELOAD, 2, 64 + 1);
+    scoreboard.add_event(user, EVENT_HANDOFF, 1, words[0], words[1], words[2], $realtime);
+    wait_user(user, user.matched + 2, stream.now_index + 600);
+    check(user.last_slot == 1, "user 2 does not report from slot 1");
+    expect_slot_state(1, SLOT_LIVE, "handoff target");
+    expect_slot_state(2, SLOT_FREE, "handoff source");
+    command(CMD_FREE, 1);
+    scoreboard.add_event(user, EVENT_STOP, 1, '0, '0, '0, $realtime);
+    wait_sample(stream.now_index + 100);
+    expect_slot_state(1, SLOT_FREE, "target freed after its handoff");
+    reg_expect(REG_LINK_ERRORS, 1);
+    expect_slot_counts(61, 0, 3, "after the handoff target was freed");
+
+    // the host frees every slot
+    for (int k = 0; k < 64; k++) command(CMD_FREE, k);
+    scoreboard.add_event(scoreboard.users[0], EVENT_STOP, 0, '0, '0, '0, $realtime);
+    foreach (claimed[k]) scoreboard.add_event(claimed[k], EVENT_STOP, 3 + k, '0, '0, '0, $realtime);
+    wait_sample(stream.now_index + 100);
+    expect_slot_counts(64, 0, 0, "after freeing every slot");
+    for (int k = 0; k < 64; k++) scoreboard.release_slot(k);
+
+    // 64 arrivals, eight sub-bands at a time
+    reg_write(REG_CTRL, 32'h1);
+    for (int round = 0; round < 8; round++) begin
+      bit [1:0] previous_map[64];
+      int slots[$];
+      bit [63:0] entries[$];
+      user_track users[$];
+      read_slot_map();
+      previous_map = map_state;
+      start = stream.now_index + 40;
+      for (int band = 0; band < 8; band++) stream.add_preamble(band, start, 50.0, 0.4 * band + 0.2 * round);
+      wait_sample(start + LATENCY_LIMIT + LATENCY_MARGIN + 40);
+      adopt_claims(previous_map, start + 64, 0, slots, entries, users);
+      check(slots.size() == 8, $sformatf("arrival round %0d claimed %0d slots", round, slots.size()));
+      foreach (slots[k])
+        check(slots[k] == 8 * round + k, $sformatf("arrival round %0d claimed slot %0d", round, slots[k]));
+      expect_slot_counts(56 - 8 * round, 0, 8 + 8 * round, $sformatf("arrival round %0d", round));
+      wait_sample(start + 256 + 8);
+    end
+    reg_expect(REG_ARRIVALS, 2 + 64);
+    reg_expect(REG_ARRIVAL_DROPS, 0);
+    finish_checks();
+  endtask
+
+  // TWO REPORTS FOUR CYCLES APART
+  // Users with one header in lanes 0 and 1 of partition 1, record 2. The lane 1 user is first served a frame
+  // after the lane 0 user, so it runs the same blocks a frame late and ends each symbol four or five samples
+  // earlier in the block than the lane 0 user ends the next one. The partition then offers the second report
+  // about four cycles after the first, and the collector must take both.
+  task automatic test_report_collection();
+    int slots[2] = '{18, 26};
+    int held[$];
+    int start;
+    bit [63:0] header;
+    user_track pair[2];
+    start_up();
+    reserve_up_to(slots[0], held);
+    reserve_up_to(slots[1], held);
+    foreach (held[k]) command(CMD_FREE, held[k]);
+
+    // Activations in block 3 of the next two frames, well clear of block 1. The lane 0 user is first served
+    // 96 sample times behind its start, the lane 1 user 160, give or take the error of the offset guess.
+    wait_block(3);
+    start = stream.now_index + 24;
+    stream.add_user_signal(5, start, 14.0, 0.0004, 1.1, 27, 0);
+    header = make_header(5, (start - scoreboard.delta_guess()) & 255, 0, 1, 27, 0);
+    foreach (slots[k]) record_write(slots[k], 0, header);
+    foreach (slots[k]) begin
+      wait_block(3);
+      command(CMD_ACTIVATE, slots[k]);
+      pair[k] = scoreboard.add_user($sformatf("user in slot %0d", slots[k]), slots[k], header, start, 24, $realtime);
+    end
+    foreach (pair[k]) wait_user(pair[k], 24, stream.now_index + 2400);
+    finish_checks();
+  endtask
+
   // RUN CONTROL
+  // A run may list several tests, separated by commas. Both resets fall between two tests, and the signals of
+  // the last one end.
   int watchdog_us = 400;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    stream.seed(seed);
-    case (test_name)
+  task automatic restart();
+    repeat (4) @(posedge pclk);
+    in_core_reset = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    stream.clear_ahead();
+    scoreboard.clear_users();
+    record_high_written = 32'hFFFF_FFFF;
+    repeat (4) @(posedge pclk);
+    test_start = stream.now_index;
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload(1'b0);
       "rewrite": test_workload(1'b1);
       "workload_release": test_workload(1'b0, 1'b1);
@@ -1763,8 +2217,32 @@ module dar_tb;
       "link": test_link();
       "regs": test_regs();
       "spreading": test_spreading();
-      default: fail($sformatf("unknown test %s", test_name));
+      "slot_reuse": test_slot_reuse();
+      "preamble_once": test_preamble_once();
+      "staged_free": test_staged_free();
+      "report_collection": test_report_collection();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    string names[$];
+    int first;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stream.seed(seed);
+    first = 0;
+    for (int k = 0; k <= test_name.len(); k++) begin
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+    foreach (names[k]) begin
+      if (k > 0) restart();
+      if (names.size() > 1) $display("[%0t] test %s", $time, names[k]);
+      run_test(names[k]);
+    end
     repeat (4) @(posedge pclk);
     finish_bench();
   end

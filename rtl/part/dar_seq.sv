@@ -462,8 +462,12 @@ module dar_seq
   logic            hit_rw;
   logic            clean_prev;
   logic            rl_apply;
+  logic            rl_refuse;
   logic            rw_apply;
   logic            req_mine;
+  logic [2:0]      link_step;
+  logic [3:0]      link_wait;
+  logic [8:0]      link_lag;
 
   // A reload waits for the record's next block if this one began without a current fetch or saw a new user
   // arrive, because the lane then holds the state of another user.
@@ -471,7 +475,25 @@ module dar_seq
   assign hit_prev = hit && (hit_rec == rec_prev);
   assign hit_rw = hit && (hit_rec == rw_rec);
   assign clean_prev = start_ok && !wsf_q[rec_prev] && !hit_prev;
-  assign rl_apply = blk_start && rl_v[rec_prev] && live_prev && clean_prev;
+  assign rl_apply = blk_start && rl_v[rec_prev] && live_prev && clean_prev && !rl_refuse;
+
+  // LINK LAG LIMIT
+  // A replacement one or two positions after the old record is first served a frame later, which
+  // adds 8 or 16 sample times of lag. A handoff that would serve it past 247 sample times of lag is
+  // dropped, because the ring would already have overwritten its samples.
+  assign link_step = rl_link[rec_prev][2:0] - rec_prev;
+
+  always_comb begin
+    case (link_step)
+      3'd0:    link_wait = 4'd7;
+      3'd1:    link_wait = 4'd8;
+      3'd2:    link_wait = 4'd9;
+      default: link_wait = 4'(link_step - 3'd1);
+    endcase
+  end
+
+  assign link_lag = 9'(8'(ring_time - nx_time)) + {2'd0, link_wait, 3'd0};
+  assign rl_refuse = rl_link[rec_prev][6] && (link_lag > 9'd247);
   assign rw_apply = blk_start && rw_v && (rw_rec == rec_prev) && live_prev && !hit_rw;
   assign req_mine = in_req_valid && mine;
 

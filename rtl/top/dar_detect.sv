@@ -311,7 +311,13 @@ module dar_detect
   end
 
   // THRESHOLD AND HOLDOFF
+  // The hold is at least 160 sample times whatever HOLDOFF holds, because every window that overlaps one
+  // 128-sample preamble starts within 160 sample times of the first, and a second report would claim a
+  // second slot for the same user.
+  localparam logic [9:0] HOLD_MIN = 10'd160;
+
   logic [7:0][9:0]  hold;
+  logic [9:0]       hold_load;
   logic [1:0]       fire;
   logic [1:0][27:0] header;
 
@@ -327,15 +333,17 @@ module dar_detect
     end
   end
 
+  assign hold_load = (holdoff < HOLD_MIN) ? HOLD_MIN : holdoff;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
         if (fire[0] && 3'(b) == band[0]) begin
-          hold[b] <= holdoff;
+          hold[b] <= hold_load;
         end else if (fire[1] && 3'(b) == band[1]) begin
-          hold[b] <= holdoff;
+          hold[b] <= hold_load;
         end else if (tick && hold[b] != 10'd0) begin
           hold[b] <= hold[b] - 10'd1;
         end

@@ -13,8 +13,11 @@ module dar_symq (
 );
 
   // ROUND ROBIN
-  // A partition that was just given pq_ready is skipped for one cycle, because its pq_valid still shows the report being taken.
+  // A partition is skipped for two cycles after it was given pq_ready. Its pq_valid shows the next report
+  // only from the second cycle after the take, and a grant on the older value would acknowledge a report
+  // that appears a cycle later and is never taken.
   logic [1:0]  next_part;
+  logic [3:0]  ready_last;
   logic [3:0]  candidate;
   logic [3:0]  grant;
   logic [1:0]  grant_part;
@@ -23,7 +26,7 @@ module dar_symq (
   logic        report_valid;
   logic [31:0] report;
 
-  assign candidate = pq_valid & ~pq_ready;
+  assign candidate = pq_valid & ~pq_ready & ~ready_last;
 
   always_comb begin
     grant = '0;
@@ -51,10 +54,12 @@ module dar_symq (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pq_ready <= '0;
+      ready_last <= '0;
       next_part <= '0;
       report_valid <= 1'b0;
     end else begin
       pq_ready <= grant;
+      ready_last <= pq_ready;
       report_valid <= take;
       if (candidate != 4'd0) begin
         next_part <= grant_part + 2'd1;

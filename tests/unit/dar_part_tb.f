@@ -8,4 +8,5 @@ rtl/part/dar_loop.sv
 rtl/part/dar_fmt.sv
 rtl/part/dar_handq.sv
 rtl/dar_part.sv
+-F rtl/kit/ihp/sim.f
 tests/unit/dar_part_tb.sv

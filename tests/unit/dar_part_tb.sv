@@ -3,6 +3,7 @@ module dar_part_tb;
   import dar_pkg::*;
 
   localparam int FRAMES = 48;
+  localparam int FILL = 3 * 512;               // cycles added ahead of the first user
   localparam int NSLOT = 16;
   localparam int MAXT = 8192;
 
@@ -669,11 +670,14 @@ module dar_part_tb;
       pending_live[s] = 0;
       asked[s] = 0;
     end
-    if (!$value$plusargs("arrival=%d", arrival_cycle)) arrival_cycle = 1500;
-    if (!$value$plusargs("reload=%d", reload_cycle)) reload_cycle = 12000;
+    if (!$value$plusargs("arrival=%d", arrival_cycle)) arrival_cycle = FILL + 1500;
+    if (!$value$plusargs("reload=%d", reload_cycle)) reload_cycle = FILL + 12000;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
-    repeat (600) @(posedge clk);
+
+    // Every ring word is written before the first user starts. A start time ahead of the first write would
+    // read ring words that the memory model still holds as unknown.
+    repeat (FILL + 600) @(posedge clk);
 
     // staged user on lane 1 record 5, spreading factor 128, activated by the host
     o.kind = 2; o.slot = 13; o.word = 0; o.link = 0;
@@ -712,7 +716,7 @@ module dar_part_tb;
     o.kind = 5; o.slot = 2; o.word = 0; o.data = 0; o.link = 7'h40 | 6;
     ops.push_back(o);
 
-    while (ncyc < 600 + FRAMES * 512) @(posedge clk);
+    while (ncyc < FILL + 600 + FRAMES * 512) @(posedge clk);
 
     // free every slot and let the blocks in flight report
     for (int s = 0; s < NSLOT; s++) begin
@@ -742,9 +746,9 @@ module dar_part_tb;
     $display("TAPS=%0d served blocks %0d, handoffs %0d, reads checked %0d", TAPS, served_blocks, handoffs,
              reads_checked);
     if (errors == 0 && served_blocks > 0) begin
-      $display("PASS");
+      $display("dar_part_tb: PASS");
     end else begin
-      $display("FAIL: %0d mismatches", errors);
+      $display("dar_part_tb: FAIL, %0d mismatches", errors);
       $fatal(1);
     end
     $finish;
