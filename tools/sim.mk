@@ -66,6 +66,27 @@ reset-check-netlist:
 	    $(KIT_SRAM_MODELS) tests/reset/dar_reset_tb.sv; } > $(SIM_OUT)/reset_netlist/files.f
 	$(call sim_run,reset_netlist,dar_reset_tb,-nospecify,dar_reset_tb: PASS)
 
+# PARTITION CASES
+# Directed handoff, arrival and slot reuse cases on the partition RTL, one run each.
+PART_CASES := handoff handoff_lag arrival reuse
+PART_CASE_RUNS := $(addprefix unit-part-case-,$(PART_CASES))
+
+$(PART_CASE_RUNS): unit-part-case-%:
+	@mkdir -p $(SIM_OUT)/part_$*
+	@cp tests/unit/dar_part_cases_tb.f $(SIM_OUT)/part_$*/files.f
+	$(call sim_run,part_$*,dar_part_cases_tb,+case=$*,dar_part_cases_tb: PASS)
+
+unit-part-cases: $(PART_CASE_RUNS)
+
+# PARTITION REFERENCE MODEL
+# Every block checked against the testbench's own model of the despreader.
+unit-part:
+	@mkdir -p $(SIM_OUT)/part
+	@cp tests/unit/dar_part_tb.f $(SIM_OUT)/part/files.f
+	$(call sim_run,part,dar_part_tb,,dar_part_tb: PASS)
+
+.PHONY: unit-part unit-part-cases $(PART_CASE_RUNS)
+
 # SCAN SHIFT CHECK
 # The final netlists of the layout and the chain records that stitching
 # wrote. The top's chain k runs on through chain k % 2 of partition k / 2.
