@@ -97,7 +97,13 @@
     "RM_IHPSG13_2P_1024x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "dar_part"
+    "dar_part",
+    "sg13g2_IOPadIn",
+    "sg13g2_IOPadOut16mA",
+    "sg13g2_IOPadVdd",
+    "sg13g2_IOPadVss",
+    "sg13g2_IOPadIOVdd",
+    "sg13g2_IOPadIOVss"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
