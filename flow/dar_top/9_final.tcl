@@ -1,5 +1,6 @@
 set previous_stage 8_route
 set clock_tree_built 1
+set parasitics_extracted 1
 source flow/dar_top/load.tcl
 
 # FILL

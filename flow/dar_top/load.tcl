@@ -16,6 +16,10 @@ if {[info exists clock_tree_built]} {
 }
 read_sdc $sdc_file
 set_dont_use $dont_use
+if {![info exists parasitics_extracted]} {
+    set_load $pad_net_cap [all_inputs]
+    set_load [expr {$port_load + $pad_net_cap}] [all_outputs]
+}
 
 # WIRE RC
 # Sign-off extracts the slow corner with maximum RC and the fast one with

@@ -131,8 +131,15 @@ set south_buffer_master  sg13g2_buf_16
 set reset_branch_master  sg13g2_buf_4
 set south_buffer_spacing 12.0           ;# um between the south pads' buffers
 
+# PAD NETS
+# Extraction gives each pad net 1.62 pF of bond pad and pad pin, 1.8 pF at
+# maximum RC, which the placement and global-route estimates leave out. It
+# is the board driver's load on an input and adds to the board load on an
+# output.
+set pad_net_cap 1.8                      ;# pF
+
 # REPAIR
-set repair_setup_margin 0.0
+set repair_setup_margin 0.3               ;# flat timing with maximum RC read 0.22 ns below the flow
 set repair_hold_margin  0.1               ;# hold into the kit's memories needs it
 set shift_hold_margin   0.4               ;# ports into the shift mode's muxed trees
 set repair_slew_margin  25              ;# percent kept for routing and sign-off's RC
