@@ -37,7 +37,7 @@ early-top: build/synth/ihp/dar_top/netlist.v
 	signoff run signoff/dar_top.toml --early build/synth/ihp/dar_top/netlist.v --out build/ci/early_dar_top
 
 # CONTINUOUS INTEGRATION
-ci: bench early-part equiv-part early-top pad-order-check
+ci: bench unit-part unit-part-cases early-part equiv-part early-top pad-order-check
 
 .PHONY: bench bench-part bench-top compare early-part early-top ci
 
@@ -46,8 +46,8 @@ ci: bench early-part equiv-part early-top pad-order-check
 # partition (whose whole run the top's levels check reads) and on the top,
 # then the project's own checks. Each step runs even when an earlier check
 # fails, and the target fails at the end if any did.
-OWN_CHECKS := compare reset-check reset-check-netlist scan-check flat-timing power-check ir-check \
-    pad-order-check part-floorplan-check
+OWN_CHECKS := compare unit-part unit-part-cases reset-check reset-check-netlist scan-check flat-timing \
+    power-check ir-check pad-order-check part-floorplan-check
 
 signoff: part-final top-final
 	status=0; \
