@@ -42,50 +42,51 @@ gds = "build/dar_part/final.gds"
 lib = { slow = "build/dar_part/views/dar_part_slow.lib", typical = "build/dar_part/views/dar_part_typ.lib", fast = "build/dar_part/views/dar_part_fast.lib" }
 
 # PAD RING
-# The pad cells are the kit's I/O library. Supply, corner and filler cells
-# have no signal pins, and the bond pads carry only the pad net, so their
-# Liberty and model are the project's own empty views.
+# The pad cells are the kit's I/O library, with models of the project's own
+# that give each pad pin its signal's direction. Corner and filler cells have
+# no signal pins, and the bond pads carry only the pad net, so their Liberty
+# and model are the project's own empty views.
 [[macro]]
 name = "sg13g2_IOPadIn"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["rtl/kit/ihp/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadOut16mA"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["rtl/kit/ihp/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadVdd"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["rtl/kit/ihp/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadVss"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["rtl/kit/ihp/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVdd"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["rtl/kit/ihp/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_IOPadIOVss"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"]
+model = ["rtl/kit/ihp/models/sg13g2_io_pads.v"]
 
 [[macro]]
 name = "sg13g2_Corner"
@@ -133,10 +134,9 @@ model = ["flow/dar_top/bondpad_70x70.v"]
 # The scan flops, lockup latches and the partitions' scan inputs are put in
 # by the layout flow, so functional equivalence holds them with scan_en low.
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["u_part*/scan_in*"]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 stage = "layout"
-reason = "scan flops replace every flop of the top after the floorplan, and eight chains through the top's flops are stitched in front of the partitions' chains after global placement"
+reason = "scan flops replace every flop of the top after the floorplan, and eight chains through the top's flops are stitched in front of the partitions' chains after global placement. The partitions' scan inputs then come from the top's chains rather than from the sample pads, and are held low here because a partition reads them only with scan_en high, which its own run proves"
 
 [[allow]]
 what = "latch"
@@ -147,6 +147,47 @@ reason = "lockup latches where a scan chain changes clock branch. Each opens on 
 [[timing.macro_pin]]
 name = ["u_pad_prdata_*.u_pad/pad", "u_pad_pready.u_pad/pad", "u_pad_pslverr.u_pad/pad", "u_pad_irq.u_pad/pad", "u_pad_sym_*.u_pad/pad"]
 reason = "the board load of 10 pF lies above the output pads' Liberty limits of slew and capacitance, though within their tables"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.read_gray", "u_capture.write_gray", "u_ctrl.u_apb.ack_c", "u_ctrl.u_apb.req_p", "u_ctrl.u_regs.core_irq"]
+reason = "Gray-coded FIFO pointers in both directions, the APB request and acknowledge toggles, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_clkrst.u_sync_pclk.meta", "u_clkrst.u_sync_pclk.q"]
+reason = "presetn asserts the pclk domain's reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_capture.read_alive", "u_clkrst.u_sync_clk.q"]
+reason = "the FIFO's read side and the core's reset state reach the sample and pclk domains only as the asynchronous reset of a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.store"]
+to = ["u_capture.beat_data", "u_capture.beat_frame"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_apb.hold_addr", "u_ctrl.u_apb.hold_wdata", "u_ctrl.u_apb.hold_write"]
+to = ["u_ctrl.u_apb.core_addr", "u_ctrl.u_apb.core_wdata", "u_ctrl.u_apb.core_write"]
+reason = "APB address, data and direction held in pclk while the request toggle crosses, and taken in clk on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_apb.resp_err", "u_ctrl.u_apb.resp_rdata"]
+to = ["u_ctrl.u_apb.pslverr", "u_ctrl.u_apb.prdata"]
+reason = "response held in clk while the acknowledge toggle crosses, and taken in pclk on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "in functional mode test_mode is held low, so each domain's reset is its synchronizer's output and rst_n reaches registers only through the synchronizers' asynchronous resets. The test-mode bypass of each domain's reset is a mux built from gates, so rst_n has a structural path to every register, which test_mode blocks"
 
 [[mode]]
 name = "func"
