@@ -199,6 +199,7 @@ module dar_part (
   dar_handq u_handq (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .push       (rec_wr_valid_q && rec_wr_kind_q == dar_pkg::WR_HANDOFF),
     .push_slot  (rec_wr_slot_q),
     .push_word  (rec_wr_word_q),
@@ -312,6 +313,7 @@ module dar_part (
     ) u_seq (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_mode    (test_mode),
       .cnt          (cnt),
       .ring_time    (ring_time),
       .live         (rec_live_q[8*j +: 8]),
@@ -451,6 +453,7 @@ module dar_part (
   dar_loop u_loop (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .ev_dump      (ev_dump),
     .ev_dump_par  (ev_dump_par),
     .ev_fresh     (ev_fresh),
@@ -470,6 +473,7 @@ module dar_part (
   dar_fmt u_fmt (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .ev_dump      (ev_dump),
     .ev_dump_par  (ev_dump_par),
     .dump_sums    (dump_sums),

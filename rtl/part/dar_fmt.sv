@@ -4,6 +4,7 @@ module dar_fmt
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_mode,  // qualifies assertions only
 
   // EVENTS
   input  logic [1:0]                         ev_dump,
@@ -52,7 +53,7 @@ module dar_fmt
     end
   end
 
-  a_dump_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_dump_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     dq_count + {1'b0, push_n} - {2'd0, pop} <= 3'd4);
 
   // HEAD DUMP

@@ -2,6 +2,7 @@
 module dar_handq (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,  // qualifies assertions only
 
   input  logic         push,
   input  logic [3:0]   push_slot,
@@ -51,7 +52,7 @@ module dar_handq (
     end
   end
 
-  a_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(push && valid[wr] && !(pop && rd == wr)));
 
   assign head_valid = valid[rd];

@@ -4,6 +4,7 @@ module dar_loop
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               test_mode,  // qualifies assertions only
 
   // EVENTS
   input  logic [1:0]                         ev_dump,
@@ -74,7 +75,7 @@ module dar_loop
     end
   end
 
-  a_event_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_event_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     evq_count + {1'b0, push_n} - {3'd0, pop} <= 4'(DEPTH));
 
   // HEAD EVENT

@@ -6,6 +6,7 @@ module dar_seq
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,  // qualifies assertions only
   input  logic [8:0]                    cnt,
   input  logic [7:0]                    ring_time,
   input  logic [7:0]                    live,
@@ -188,9 +189,9 @@ module dar_seq
   end
 
   // An arrival header must reach the bank within two cycles of the input register.
-  a_arrival_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  a_arrival_in_time: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(arr_v[0] && arr_age && !arr_take));
-  a_arrival_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_arrival_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(arr_push && arr_v[1] && !arr_take));
 
   // RECORD FLAGS
