@@ -156,7 +156,7 @@ source flow/dar_top/stitch.tcl
 
 # REPAIR AND DETAILED PLACEMENT
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_wire_length
 repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 check_placement -verbose

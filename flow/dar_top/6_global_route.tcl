@@ -54,10 +54,10 @@ global_route -congestion_report_file $reports_dir/6_congestion_first.rpt -allow_
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_wire_length
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_wire_length
 detailed_placement
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports_dir/6_congestion.rpt
 

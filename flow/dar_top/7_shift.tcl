@@ -17,7 +17,7 @@ set_routing_layers -signal $signal_layers
 global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $shift_hold_margin
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_wire_length
 detailed_placement
 check_placement -verbose
 

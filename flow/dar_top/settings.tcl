@@ -144,6 +144,10 @@ set repair_hold_margin  0.1               ;# hold into the kit's memories needs 
 set shift_hold_margin   0.4               ;# ports into the shift mode's muxed trees
 set repair_slew_margin  25              ;# percent kept for routing and sign-off's RC
 set repair_cap_margin   20
+# A 2.3 mm reset branch read 0.47 ns of slew in the flow's extraction and
+# 2.64 ns in sign-off's, over the limit of 2.5 ns, so long wires are split
+# whatever the estimate says.
+set repair_wire_length  1000            ;# um
 
 # CLOCK TREE
 set trunk_master      sg13g2_buf_16
