@@ -106,6 +106,13 @@ Power
 
 Idle is input streaming, the detector running and no users. All eight lane clocks are then off at the partition roots, and only the ring writers, the broadcast, the detector and the trees above the gates switch. Idle standard-cell power must be at most 18% of the 64-user workload's, from two activity runs of the same testbench on the final netlist.
 
+The lane gates alone leave idle far above that, so every unit that can wait has a clock gate of its own, always the kit's gate wrapper:
+
+* Partition: each sequencer with its context bank, the loop filter, the formatter, the handoff queue, the ring write bus of the input register, and the record fields of the input register together with the host request and the boundary responses.
+* Top: the allocator, the register block, the directory's write registers, the record ports with their handoff queues, the core side of the APB slave, both sides of the symbol queue, the broadcast's word and stage registers, and the detector's snapshot, scan stages, holdoff counters and reports.
+
+Each enable is high whenever a register behind its gate could change, so a gate never changes what a register holds when it is read. Every gate also opens in reset, so that flops with a reset value see clock edges there, and in test mode for scan. Beside the gates the sequencer fetches only live records, and registers that are read only with a valid bit load only with it.
+
 Static IR drop is 3% per rail in all. Because the drops of the two levels add, we split it as 2.0% for the top (pads through the core ring and TopMetal2 to the partition pins) and 1.0% for the partition (its pins to its cells).
 
 Port to sky130

@@ -80,15 +80,33 @@ module dar_part (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The top changes these fields only along with their valid bits, so the
+  // registers load with them, on clocks gated from the ports.
+  logic bc_clk;
+  logic port_clk;
+  logic port_en;
+
+  dar_clk_gate u_bc_gate (
+    .clk     (clk),
+    .en      (bc_valid),
+    .test_en (test_mode),
+    .gclk    (bc_clk)
+  );
+
+  always_ff @(posedge bc_clk) begin
     bc_addr_q <= bc_addr;
     bc_data_q <= bc_data;
-    rec_wr_kind_q <= rec_wr_kind;
-    rec_wr_slot_q <= rec_wr_slot;
-    rec_wr_word_q <= rec_wr_word;
-    rec_wr_data_q <= rec_wr_data;
-    rec_req_kind_q <= rec_req_kind;
-    rec_req_link_q <= rec_req_link;
+  end
+
+  always_ff @(posedge port_clk) begin
+    if (rec_wr_valid || rec_rd_valid || rec_req_valid) begin
+      rec_wr_kind_q <= rec_wr_kind;
+      rec_wr_slot_q <= rec_wr_slot;
+      rec_wr_word_q <= rec_wr_word;
+      rec_wr_data_q <= rec_wr_data;
+      rec_req_kind_q <= rec_req_kind;
+      rec_req_link_q <= rec_req_link;
+    end
   end
 
   // BLOCK COUNTER
@@ -136,6 +154,59 @@ module dar_part (
     .gclk    (lane_clk[1])
   );
 
+  // UNIT CLOCKS
+  // Each sequencer and its context bank, the loop filter, the formatter and
+  // the handoff queue run on a clock of their own that stops while they hold
+  // no work. Every gate also opens in reset, because Verilator starts the
+  // reset low without an edge and a flop then takes its reset value only on
+  // a clock edge.
+  logic [1:0] seq_clk;
+  logic [1:0] seq_awake;
+  logic       loop_clk;
+  logic       loop_en;
+  logic       loop_busy;
+  logic       fmt_clk;
+  logic       fmt_en;
+  logic       fmt_busy;
+  logic       handq_clk;
+  logic       handq_push;
+  logic       handq_busy;
+
+  dar_clk_gate u_seq_gate0 (
+    .clk     (clk),
+    .en      (seq_awake[0] || !rst_n),
+    .test_en (test_mode),
+    .gclk    (seq_clk[0])
+  );
+
+  dar_clk_gate u_seq_gate1 (
+    .clk     (clk),
+    .en      (seq_awake[1] || !rst_n),
+    .test_en (test_mode),
+    .gclk    (seq_clk[1])
+  );
+
+  dar_clk_gate u_loop_gate (
+    .clk     (clk),
+    .en      (loop_en),
+    .test_en (test_mode),
+    .gclk    (loop_clk)
+  );
+
+  dar_clk_gate u_fmt_gate (
+    .clk     (clk),
+    .en      (fmt_en),
+    .test_en (test_mode),
+    .gclk    (fmt_clk)
+  );
+
+  dar_clk_gate u_handq_gate (
+    .clk     (clk),
+    .en      (handq_push || handq_busy || !rst_n),
+    .test_en (test_mode),
+    .gclk    (handq_clk)
+  );
+
   // SAMPLE RINGS
   logic [1:0]       ring_ren;
   logic [1:0][9:0]  ring_raddr;
@@ -171,7 +242,7 @@ module dar_part (
   logic [1:0][63:0] bank_rdata;
 
   dar_ram_bank u_bank0 (
-    .clk   (clk),
+    .clk   (seq_clk[0]),
     .en    (bank_en[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
@@ -180,7 +251,7 @@ module dar_part (
   );
 
   dar_ram_bank u_bank1 (
-    .clk   (clk),
+    .clk   (seq_clk[1]),
     .en    (bank_en[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
@@ -196,10 +267,12 @@ module dar_part (
   logic [15:0] ho_queued;
   logic [1:0]  ho_take;
 
+  assign handq_push = rec_wr_valid_q && rec_wr_kind_q == dar_pkg::WR_HANDOFF;
+
   dar_handq u_handq (
-    .clk        (clk),
+    .clk        (handq_clk),
     .rst_n      (rst_n),
-    .push       (rec_wr_valid_q && rec_wr_kind_q == dar_pkg::WR_HANDOFF),
+    .push       (handq_push),
     .push_slot  (rec_wr_slot_q),
     .push_word  (rec_wr_word_q),
     .push_data  (rec_wr_data_q),
@@ -208,7 +281,8 @@ module dar_part (
     .head_word  (ho_word),
     .head_data  (ho_data),
     .pop        (|ho_take),
-    .queued     (ho_queued)
+    .queued     (ho_queued),
+    .busy       (handq_busy)
   );
 
   // HOST REQUEST
@@ -219,7 +293,7 @@ module dar_part (
   logic [63:0] host_data;
   logic [1:0]  host_take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_valid <= 1'b0;
       host_we <= 1'b0;
@@ -234,7 +308,7 @@ module dar_part (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if ((rec_wr_valid_q && rec_wr_kind_q == dar_pkg::WR_HOST) || rec_rd_valid_q) begin
       host_slot <= rec_wr_slot_q;
       host_word <= rec_wr_word_q;
@@ -310,7 +384,7 @@ module dar_part (
     dar_seq #(
       .LANE (1'(j))
     ) u_seq (
-      .clk          (clk),
+      .clk          (seq_clk[j]),
       .rst_n        (rst_n),
       .cnt          (cnt),
       .ring_time    (ring_time),
@@ -373,6 +447,7 @@ module dar_part (
       .acc_first    (acc_first),
       .acc_init     (acc_init),
       .busy         (busy[j]),
+      .awake        (seq_awake[j]),
       .nx_phase     (nx_phase),
       .nx_time      (nx_time),
       .nx_frac      (nx_frac),
@@ -448,8 +523,10 @@ module dar_part (
 
 
   // LOOP FILTER
+  assign loop_en = |ev_dump || |ev_fresh || loop_busy || !rst_n;
+
   dar_loop u_loop (
-    .clk          (clk),
+    .clk          (loop_clk),
     .rst_n        (rst_n),
     .ev_dump      (ev_dump),
     .ev_dump_par  (ev_dump_par),
@@ -463,12 +540,15 @@ module dar_part (
     .lf_rec       (lf_rec),
     .lf_word      (lf_word),
     .lf_data      (lf_data),
-    .lf_take      (lf_take)
+    .lf_take      (lf_take),
+    .busy         (loop_busy)
   );
 
   // SYMBOL FORMATTER
+  assign fmt_en = |ev_dump || fmt_busy || !rst_n;
+
   dar_fmt u_fmt (
-    .clk          (clk),
+    .clk          (fmt_clk),
     .rst_n        (rst_n),
     .ev_dump      (ev_dump),
     .ev_dump_par  (ev_dump_par),
@@ -478,11 +558,12 @@ module dar_part (
     .dump_partial (dump_partial),
     .pq_valid     (pq_valid),
     .pq_data      (pq_data),
-    .pq_ready     (pq_ready_q)
+    .pq_ready     (pq_ready_q),
+    .busy         (fmt_busy)
   );
 
   // HOST RESPONSE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_host_done <= 1'b0;
     end else begin
@@ -490,7 +571,7 @@ module dar_part (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (host_rd_done[0]) begin
       rec_rd_data <= host_rd_data[0];
     end else if (host_rd_done[1]) begin
@@ -502,7 +583,7 @@ module dar_part (
   assign rep_taken[0] = (cnt[5:0] == 6'd1);
   assign rep_taken[1] = (cnt[5:0] == 6'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_rep_valid <= 1'b0;
     end else begin
@@ -510,17 +591,30 @@ module dar_part (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rep_taken[0]) begin
+  always_ff @(posedge port_clk) begin
+    if (rep_taken[0] && rep_pend[0]) begin
       rec_rep_slot <= {1'b0, rep_rec[0]};
       rec_rep_link <= rep_link[0];
       rec_rep_state <= rep_state[0];
-    end else if (rep_taken[1]) begin
+    end else if (rep_taken[1] && rep_pend[1]) begin
       rec_rep_slot <= {1'b1, rep_rec[1]};
       rec_rep_link <= rep_link[1];
       rec_rep_state <= rep_state[1];
     end
   end
+
+  // PORT CLOCK
+  // The record fields of the input register, the host request and the
+  // boundary responses hold while no access, response or report is under way.
+  assign port_en = rec_wr_valid || rec_rd_valid || rec_req_valid || rec_wr_valid_q || rec_rd_valid_q || host_valid
+                   || |host_wr_done || |host_rd_done || rec_host_done || |rep_pend || rec_rep_valid || !rst_n;
+
+  dar_clk_gate u_port_gate (
+    .clk     (clk),
+    .en      (port_en),
+    .test_en (test_mode),
+    .gclk    (port_clk)
+  );
 
   // SCAN
   // Chains are stitched after synthesis, so the scan pins only reach the flow.

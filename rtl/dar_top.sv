@@ -300,6 +300,7 @@ module dar_top (
   dar_bcast u_bcast (
     .clk        (clk_core),
     .rst_n      (clk_rst_n),
+    .test_mode  (test_mode_core),
     .beat_valid (beat_valid),
     .beat_frame (beat_frame),
     .beat_data  (beat_data),
@@ -324,6 +325,7 @@ module dar_top (
   dar_detect u_detect (
     .clk        (clk_core),
     .rst_n      (clk_rst_n),
+    .test_mode  (test_mode_core),
     .word_valid (word_valid),
     .hist_addr  (hist_addr),
     .word_data  (word_data),
@@ -538,6 +540,7 @@ module dar_top (
   dar_symq u_symq (
     .clk        (clk_core),
     .rst_n      (clk_rst_n),
+    .test_mode  (test_mode_core),
     .pq_valid   (pq_valid),
     .pq_data    (pq_data),
     .pq_ready   (pq_ready),

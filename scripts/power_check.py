@@ -9,7 +9,7 @@ from pathlib import Path
 
 # Cells with no function and no power view: core fill, pad ring fill and bond pads.
 PHYSICAL_ONLY = re.compile(r"^(sg13g2_fill_\d+|sg13g2_Filler\d+|bondpad_70x70)$")
-INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_]\w*)\s*\((?:[^;]*?)\)\s*;[ \t]*\n", re.M)
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((?:[^;]*?)\)\s*;[ \t]*\n", re.M)
 
 # Rows of report_power and the groups that are not standard cells.
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%$")
@@ -263,6 +263,79 @@ def ratio(args):
         sys.exit(1)
 
 
+# BREAKDOWN BY HIERARCHY
+# Cells are grouped by level (the top or a partition), then into the clock
+# tree, clock gates, the flops of each unit by their register names, and the
+# logic, which a flat netlist cannot place in a unit.
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clk_trunk|clk_test_spur|sram_clock_)")
+FLOP = re.compile(r"^sg13g2_(s?dfr\w*|dllrq_\d+)$")
+GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+NOT_STANDARD = re.compile(r"^(RM_IHPSG13_\w+|sg13g2_IOPad\w+|bondpad_\w+)$")
+CELL_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
+
+
+def cell_masters(netlists):
+    masters = {}
+    for netlist in netlists:
+        for match in INSTANCE.finditer(netlist.read_text()):
+            if match.group(1) != "module":
+                masters[match.group(2).replace("\\", "")] = match.group(1)
+    return masters
+
+
+def cell_group(name, master):
+    if NOT_STANDARD.match(master):
+        return None
+    if CLOCK_TREE.match(name):
+        return "clock tree"
+    if GATE.match(master):
+        return "clock gates"
+    if FLOP.match(master):
+        path = name.split("$")[0].split(".")[:-1]
+        return "flops " + (".".join(path[:2]) if path else "(own)")
+    return "logic"
+
+
+def read_cells(path, masters):
+    if not path.is_file():
+        fail(f"no cell power report {path}")
+    groups = {}
+    for line in path.read_text(errors="replace").splitlines():
+        match = CELL_ROW.match(line)
+        if not match:
+            continue
+        try:
+            total = float(match.group(4))
+        except ValueError:
+            continue
+        name = match.group(5).replace("\\", "")
+        level, _, leaf = name.rpartition("/")
+        master = masters.get(leaf)
+        if master is None:
+            fail(f"{path}: cell {name} is in neither netlist")
+        group = cell_group(leaf, master)
+        if group is not None:
+            key = ("partitions" if level else "top", group)
+            groups[key] = groups.get(key, 0.0) + total
+            key = (level or "top", "total")
+            groups[key] = groups.get(key, 0.0) + total
+    return groups
+
+
+def breakdown(args):
+    masters = cell_masters(args.netlists)
+    idle = read_cells(args.idle, masters)
+    workload = read_cells(args.workload, masters)
+    print(f"{'Level':<12}{'Group':<36}{'idle mW':>10}{'workload mW':>13}")
+    for level in ("top", "partitions"):
+        keys = sorted({key for key in list(idle) + list(workload) if key[0] == level and key[1] != "total"},
+                      key=lambda key: -workload.get(key, 0.0))
+        for key in keys:
+            print(f"{level:<12}{key[1]:<36}{1000 * idle.get(key, 0.0):>10.3f}{1000 * workload.get(key, 0.0):>13.3f}")
+    for key in sorted({key for key in list(idle) + list(workload) if key[1] == "total"}):
+        print(f"{key[0]:<12}{'total':<36}{1000 * idle.get(key, 0.0):>10.3f}{1000 * workload.get(key, 0.0):>13.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -294,6 +367,12 @@ def main():
     command.add_argument("--limit", type=float, required=True)
     command.add_argument("--min-annotated", type=float, default=0.95)
     command.set_defaults(run=ratio)
+
+    command = commands.add_parser("breakdown")
+    command.add_argument("--idle", type=Path, required=True)
+    command.add_argument("--workload", type=Path, required=True)
+    command.add_argument("netlists", type=Path, nargs="+")
+    command.set_defaults(run=breakdown)
 
     args = parser.parse_args()
     args.run(args)

@@ -57,6 +57,20 @@ foreach mux $clock_muxes {
     }
 }
 puts "clock: trees on [join $tree_nets {, }]"
+
+# The trees behind the clock gates are built first, so that the trees above
+# them count their delay and take each gate early enough.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+if {[llength $gated_nets]} {
+    puts "clock: gated trees on [join $gated_nets {, }]"
+    clock_tree_synthesis -clk_nets $gated_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
+        -sink_clustering_size $cts_cluster_size
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size
 

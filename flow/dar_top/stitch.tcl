@@ -6,7 +6,8 @@
 # lockup latch at each change of branch.
 
 # Clock branch of a flop: the clock mux or pad that its clock comes from,
-# through buffers and inverters.
+# through buffers, inverters and clock gates. A gate is open in shift mode,
+# so the flops behind it shift with those of its own clock.
 proc clock_branch {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {1} {
@@ -15,6 +16,10 @@ proc clock_branch {inst} {
             error "stitch: [$inst getName] has an undriven clock"
         }
         set cell [$driver getInst]
+        if {[[$cell getMaster] getName] eq $::clock_gate_master} {
+            set net [[$cell findITerm CLK] getNet]
+            continue
+        }
         set inputs [lmap iterm [$cell getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
             set iterm

@@ -31,12 +31,15 @@ set ::clock_tree_built [expr {$::env(POWER_TOP_SPEF) ne ""}]
 read_sdc constraints/dar_top.sdc
 
 # PARASITICS
-# The synthesized top has no parasitics of its own, only the partitions'.
+# The synthesized top has no parasitics of its own, only the partitions'. A
+# quick estimate on both synthesized netlists has none at all.
 if {$::env(POWER_TOP_SPEF) ne ""} {
     read_spef $::env(POWER_TOP_SPEF)
 }
-foreach part {u_part0 u_part1 u_part2 u_part3} {
-    read_spef -path $part $::env(POWER_PART_SPEF)
+if {$::env(POWER_PART_SPEF) ne ""} {
+    foreach part {u_part0 u_part1 u_part2 u_part3} {
+        read_spef -path $part $::env(POWER_PART_SPEF)
+    }
 }
 
 # ACTIVITY AND POWER
@@ -45,3 +48,14 @@ set report $::env(POWER_REPORT)
 report_parasitic_annotation > $report
 report_activity_annotation >> $report
 report_power -digits 6 >> $report
+
+# Every leaf cell's power, for the breakdown by hierarchy.
+if {[info exists ::env(POWER_CELLS)] && $::env(POWER_CELLS) ne ""} {
+    set cells {}
+    foreach cell [get_cells -hierarchical *] {
+        if {![get_property $cell is_hierarchical]} {
+            lappend cells $cell
+        }
+    }
+    report_power -instances $cells -digits 9 > $::env(POWER_CELLS)
+}

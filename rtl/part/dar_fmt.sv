@@ -18,7 +18,8 @@ module dar_fmt
   // REPORT PORT
   output logic                               pq_valid,
   output logic [31:0]                        pq_data,
-  input  logic                               pq_ready
+  input  logic                               pq_ready,
+  output logic                               busy
 );
 
   // DUMP QUEUE
@@ -165,5 +166,8 @@ module dar_fmt
       pq_data <= rq[rq_rd];
     end
   end
+
+  // Without dumps, queued or in flight, no register changes.
+  assign busy = (dq_count != 3'd0) || s1 || s2 || (rq_count != 3'd0) || pq_valid;
 
 endmodule

@@ -14,7 +14,8 @@ module dar_handq (
   output logic [63:0]  head_data,
   input  logic         pop,
 
-  output logic [15:0]  queued
+  output logic [15:0]  queued,
+  output logic         busy
 );
 
   localparam int DEPTH = 8;
@@ -55,6 +56,7 @@ module dar_handq (
     !(push && valid[wr] && !(pop && rd == wr)));
 
   assign head_valid = valid[rd];
+  assign busy = |valid;
   assign head_slot = slot[rd];
   assign head_word = word[rd];
   assign head_data = data[rd];

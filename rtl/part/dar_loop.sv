@@ -22,7 +22,8 @@ module dar_loop
   output logic [2:0]                         lf_rec,
   output logic [2:0]                         lf_word,
   output logic [63:0]                        lf_data,
-  input  logic [1:0]                         lf_take
+  input  logic [1:0]                         lf_take,
+  output logic                               busy
 );
 
   localparam int EW = 5;                          // lane, fresh, record or parity
@@ -244,5 +245,8 @@ module dar_loop
   assign lf_rec = res_rec;
   assign lf_word = res_w1 ? 3'd1 : 3'd2;
   assign lf_data = res_w1 ? word1 : word2;
+
+  // Without events, queued or in flight, no register changes.
+  assign busy = (evq_count != 4'd0) || (step != 6'd0) || res_busy;
 
 endmodule

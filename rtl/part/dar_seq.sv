@@ -81,6 +81,7 @@ module dar_seq
   output logic                          acc_first,
   output logic [2*SUM_BITS*TAPS-1:0]    acc_init,
   output logic                          busy,
+  output logic                          awake,
 
   // LANE STATE
   input  logic [31:0]                   nx_phase,
@@ -274,7 +275,9 @@ module dar_seq
   logic        port_host_rd;
 
   always_ff @(posedge clk) begin
-    rd_q <= bank_rdata;
+    if (rd1_fetch || rd1_host) begin
+      rd_q <= bank_rdata;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,7 +291,9 @@ module dar_seq
     end else begin
       rd1_fetch <= port_fetch;
       rd1_host <= port_host_rd;
-      rd1_word <= cyc[4:2];
+      if (port_fetch) begin
+        rd1_word <= cyc[4:2];
+      end
       rd2_fetch <= rd1_fetch;
       rd2_host <= rd1_host;
       rd2_word <= rd1_word;
@@ -400,13 +405,17 @@ module dar_seq
       if (blk_start) begin
         srv <= serve;
         start_ok <= live[blk] && !blocked;
+      end
+      if (serve) begin
         par0 <= blk[0];
         zero_sums <= fresh_b || !fb_valid_sums;
       end
       act_sr <= {act_sr[3:0], srv};
       par_sr <= {par_sr[3:0], par0};
       ev_fresh <= serve && fresh_b;
-      ev_fresh_rec <= blk;
+      if (serve && fresh_b) begin
+        ev_fresh_rec <= blk;
+      end
       ev_dump <= acc && acc_end;
       ev_dump_par <= acc_par;
     end
@@ -431,9 +440,11 @@ module dar_seq
   logic [7:0]      fin_symbols;
   logic            fin_partial;
   logic [SUMW-1:0] fin_sums;
+  logic            wb_state;
 
+  // Only a block that began live on a current fetch is written back or reported.
   always_ff @(posedge clk) begin
-    if (blk_start) begin
+    if (blk_start && start_ok) begin
       fin_phase <= nx_phase;
       fin_time <= nx_time;
       fin_frac <= nx_frac;
@@ -444,7 +455,7 @@ module dar_seq
       fin_symbols <= nx_symbols;
       fin_partial <= nx_partial;
     end
-    if (cyc == 6'd6) begin
+    if (cyc == 6'd6 && wb_state) begin
       fin_sums <= sums;
     end
   end
@@ -532,15 +543,16 @@ module dar_seq
   end
 
   // WRITE-BACK PLAN
-  logic        wb_state;
   logic        wb_hdr_v;
   logic [2:0]  wb_rec;
   logic [27:0] wb_hdr;
   logic        wb_hit;
   logic        wb_live;
+  logic        wb_plan;
 
   assign wb_hit = hit && (hit_rec == wb_rec);
   assign wb_live = live[wb_rec] && !wb_hit;
+  assign wb_plan = (srv && clean_prev && !rl_apply) || rw_apply;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -553,8 +565,12 @@ module dar_seq
       if (blk_start) begin
         wb_state <= srv && clean_prev && !rl_apply;
         wb_hdr_v <= rw_apply;
-        wb_rec <= rec_prev;
-        rep_rec <= rec_prev;
+        if (wb_plan) begin
+          wb_rec <= rec_prev;
+        end
+        if (rl_apply) begin
+          rep_rec <= rec_prev;
+        end
       end else if (wb_hit) begin
         wb_state <= 1'b0;
         wb_hdr_v <= 1'b0;
@@ -568,8 +584,10 @@ module dar_seq
   end
 
   always_ff @(posedge clk) begin
-    if (blk_start) begin
+    if (blk_start && rw_apply) begin
       wb_hdr <= rw_hdr;
+    end
+    if (rl_apply) begin
       rep_link <= rl_link[rec_prev];
     end
   end
@@ -631,10 +649,12 @@ module dar_seq
     ho_take = 1'b0;
     lf_take = 1'b0;
     host_take = 1'b0;
+    // Records that are not live are not fetched. One that turns live during
+    // its fetch comes with a write, which blocks its next serve.
     if (lane_cycle) begin
       if (!cyc[5]) begin
-        bank_en = 1'b1;
-        port_fetch = 1'b1;
+        bank_en = live[rec_next];
+        port_fetch = live[rec_next];
       end else if (wb_go && wb_live) begin
         bank_en = 1'b1;
         bank_we = 1'b1;
@@ -676,5 +696,14 @@ module dar_seq
       host_wr_done <= host_take && host_we;
     end
   end
+
+  // CLOCK ENABLE
+  // Every register of the sequencer holds its value while this is low. The
+  // flags of records that are not live clear over the eight blocks after the
+  // last access, so they keep the clock running until then.
+  assign awake = |live || (in_wr_valid && mine) || req_mine || |ho_queued || lf_valid || host_valid
+                 || arr_v[0] || srv || start_ok || act_sr != 5'd0 || ev_fresh || ev_dump
+                 || rd1_fetch || rd1_host || rd2_fetch || rd2_host || wb_state || wb_hdr_v || rep_pend
+                 || |wsf_q || |rl_v || rw_v || host_wr_done;
 
 endmodule

@@ -4,6 +4,7 @@ module dar_alloc
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   // CLAIMS
   input  logic              arr_valid,
@@ -33,6 +34,8 @@ module dar_alloc
   output logic [6:0]        free_count,
   output logic [6:0]        live_count
 );
+
+  logic map_clk;                             // stops while the map and its counts are settled
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     lowest = 3'd0;
@@ -92,7 +95,7 @@ module dar_alloc
   // RELOAD MARKS
   // A boundary report is acted on only while its slot has a reload outstanding, so that a late report never
   // frees the slot of a new user. The mark is set on a live slot and cleared on every way out of live.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       asked <= '0;
     end else begin
@@ -140,7 +143,7 @@ module dar_alloc
   // MAP REGISTERS
   logic [7:0] lane_live;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_map <= '0;
       first_ok <= 1'b1;
@@ -177,31 +180,56 @@ module dar_alloc
   // SLOT COUNTS
   logic [7:0][3:0] group_free;
   logic [7:0][3:0] group_live;
+  logic [7:0][3:0] group_free_next;
+  logic [7:0][3:0] group_live_next;
+  logic [6:0]      free_count_next;
+  logic [6:0]      live_count_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_free_next[g] = 4'd0;
+      group_live_next[g] = 4'd0;
+      for (int i = 0; i < 8; i++) begin
+        group_free_next[g] = group_free_next[g] + 4'(slot_map[8 * g + i] == SLOT_FREE);
+        group_live_next[g] = group_live_next[g] + 4'(slot_map[8 * g + i] == SLOT_LIVE);
+      end
+    end
+    free_count_next = 7'(group_free[0]) + 7'(group_free[1]) + 7'(group_free[2]) + 7'(group_free[3])
+                    + 7'(group_free[4]) + 7'(group_free[5]) + 7'(group_free[6]) + 7'(group_free[7]);
+    live_count_next = 7'(group_live[0]) + 7'(group_live[1]) + 7'(group_live[2]) + 7'(group_live[3])
+                    + 7'(group_live[4]) + 7'(group_live[5]) + 7'(group_live[6]) + 7'(group_live[7]);
+  end
+
+  always_ff @(posedge map_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_free <= {8{4'd8}};
       group_live <= '0;
       free_count <= 7'd64;
       live_count <= 7'd0;
     end else begin
-      for (int g = 0; g < 8; g++) begin
-        logic [3:0] free_sum;
-        logic [3:0] live_sum;
-        free_sum = 4'd0;
-        live_sum = 4'd0;
-        for (int i = 0; i < 8; i++) begin
-          free_sum = free_sum + 4'(slot_map[8 * g + i] == SLOT_FREE);
-          live_sum = live_sum + 4'(slot_map[8 * g + i] == SLOT_LIVE);
-        end
-        group_free[g] <= free_sum;
-        group_live[g] <= live_sum;
-      end
-      free_count <= 7'(group_free[0]) + 7'(group_free[1]) + 7'(group_free[2]) + 7'(group_free[3])
-                  + 7'(group_free[4]) + 7'(group_free[5]) + 7'(group_free[6]) + 7'(group_free[7]);
-      live_count <= 7'(group_live[0]) + 7'(group_live[1]) + 7'(group_live[2]) + 7'(group_live[3])
-                  + 7'(group_live[4]) + 7'(group_live[5]) + 7'(group_live[6]) + 7'(group_live[7]);
+      group_free <= group_free_next;
+      group_live <= group_live_next;
+      free_count <= free_count_next;
+      live_count <= live_count_next;
     end
   end
+
+  // CLOCK GATE
+  // The map, the marks and the search change only with a request or a
+  // release. The counts follow the map one and two cycles later, so the
+  // clock also runs while they differ from the map. As every gate of the
+  // top, it opens in reset, so that reset values are taken under Verilator.
+  logic map_en;
+
+  assign map_en = arr_valid || res_go || free_go || act_go || handoff_go || ask_go || |rel_valid
+                  || group_free != group_free_next || group_live != group_live_next
+                  || free_count != free_count_next || live_count != live_count_next || !rst_n;
+
+  dar_clk_gate u_gate (
+    .clk     (clk),
+    .en      (map_en),
+    .test_en (test_mode),
+    .gclk    (map_clk)
+  );
 
 endmodule

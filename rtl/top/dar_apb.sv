@@ -4,6 +4,7 @@ module dar_apb (
   input  logic         prst_n,
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // APB
   input  logic         psel,
@@ -189,9 +190,17 @@ module dar_apb (
   logic [1:0] csettle;
   logic armed;
   logic withdrawn;
+  logic core_clk;                           // stops between requests once armed
+
+  dar_clk_gate u_core_gate (
+    .clk     (clk),
+    .en      (!armed || req_c || cstate != C_IDLE || core_req || !rst_n),
+    .test_en (test_mode),
+    .gclk    (core_clk)
+  );
 
   // After its reset the core waits for a low request line, because a request raised before the reset may still be high.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       csettle <= 2'b00;
       armed <= 1'b0;
@@ -201,7 +210,7 @@ module dar_apb (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (cstate == C_IDLE && armed && req_c && core_ready) begin
       core_addr <= hold_addr;
       core_wdata <= hold_wdata;
@@ -210,7 +219,7 @@ module dar_apb (
   end
 
   // A request withdrawn by a pclk reset gets no acknowledge, so a new request is never answered with the old result.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       cstate <= C_IDLE;
       core_req <= 1'b0;

@@ -2,6 +2,7 @@
 module dar_bcast (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             beat_valid,
   input  logic             beat_frame,
   input  logic [31:0]      beat_data,
@@ -49,11 +50,20 @@ module dar_bcast (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      word_addr <= {time_index, pair};
-      word_data <= beat_data;
-    end
+  // A word arrives every other cycle, so the word and stage registers take
+  // gated clocks in place of enables, which would switch every cycle.
+  logic word_clk;
+
+  dar_clk_gate u_word_gate (
+    .clk     (clk),
+    .en      (beat_valid),
+    .test_en (test_mode),
+    .gclk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_addr <= {time_index, pair};
+    word_data <= beat_data;
   end
 
   assign hist_addr = word_addr[7:0];
@@ -68,12 +78,20 @@ module dar_bcast (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (word_valid) begin
-        bc_addr[p] <= word_addr;
-        bc_data[p] <= word_data;
-      end
+  // One gate per stage, so that each stays beside its partition.
+  for (genvar p = 0; p < 4; p++) begin : g_stage
+    logic stage_clk;
+
+    dar_clk_gate u_gate (
+      .clk     (clk),
+      .en      (word_valid),
+      .test_en (test_mode),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      bc_addr[p] <= word_addr;
+      bc_data[p] <= word_data;
     end
   end
 

@@ -4,7 +4,7 @@ module dar_ctrl (
   input  logic                 rst_n,
   input  logic                 pclk,
   input  logic                 prst_n,
-  input  logic                 test_mode,      // qualifies assertions only
+  input  logic                 test_mode,
 
   // APB
   input  logic                 psel,
@@ -64,6 +64,7 @@ module dar_ctrl (
     .prst_n     (prst_n),
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .psel       (psel),
     .penable    (penable),
     .pwrite     (pwrite),
@@ -108,6 +109,7 @@ module dar_ctrl (
   dar_alloc u_alloc (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .arr_valid    (arr_valid),
     .claim_ok     (claim_ok),
     .claim_slot   (claim_slot),
@@ -161,6 +163,7 @@ module dar_ctrl (
   dar_regs u_regs (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .core_req      (core_req),
     .core_addr     (core_addr),
     .core_wdata    (core_wdata),
@@ -211,6 +214,7 @@ module dar_ctrl (
   dar_dir u_dir (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .arr_wr        (claim_ok),
     .arr_slot      (claim_slot),
     .arr_header    (claim_header),

@@ -4,6 +4,7 @@ module dar_detect
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        word_valid,
   input  logic [7:0]  hist_addr,
   input  logic [31:0] word_data,
@@ -164,7 +165,7 @@ module dar_detect
   end
 
   // SNAPSHOT
-  // The sums are copied out as the next pass starts and shifted out one phase per cycle.
+  // The sums are copied out as the next pass starts and read out one phase per cycle.
   logic [7:0][1:0][1:0][13:0] snap;
   logic [1:0] snap_pair;
   logic [1:0] snap_group;
@@ -176,17 +177,35 @@ module dar_detect
 
   assign snap_load = acc_load && acc_first && acc_done;
 
-  always_ff @(posedge clk) begin
-    if (snap_load) begin
-      snap <= acc;
-    end else begin
-      for (int k = 0; k < 7; k++) begin
-        snap[k] <= snap[k + 1];
-      end
-    end
+  // SCAN CLOCKS
+  // The snapshot is clocked only when it loads. The scan counters and the
+  // stages behind them change only from a load until the judgement after
+  // the last phase.
+  logic snap_clk;
+  logic scan_clk;
+  logic abs_valid;
+  logic mag_valid;
+  logic judge;
+
+  dar_clk_gate u_snap_gate (
+    .clk     (clk),
+    .en      (snap_load),
+    .test_en (test_mode),
+    .gclk    (snap_clk)
+  );
+
+  dar_clk_gate u_scan_gate (
+    .clk     (clk),
+    .en      (snap_load || scan_active || abs_valid || mag_valid || judge || !rst_n),
+    .test_en (test_mode),
+    .gclk    (scan_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap <= acc;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_pair <= '0;
       snap_group <= '0;
@@ -210,7 +229,7 @@ module dar_detect
   end
 
   // MAGNITUDE
-  logic             abs_valid;
+  logic [1:0][1:0][13:0] phase_sums;
   logic [2:0]       abs_phase;
   logic [1:0][13:0] abs_i;
   logic [1:0][13:0] abs_q;
@@ -219,7 +238,7 @@ module dar_detect
   logic [1:0]       zero_i;
   logic [1:0]       zero_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       abs_valid <= 1'b0;
       abs_phase <= '0;
@@ -229,23 +248,24 @@ module dar_detect
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign phase_sums = snap[scan_phase];
+
+  always_ff @(posedge scan_clk) begin
     for (int s = 0; s < 2; s++) begin
-      abs_i[s] <= snap[0][s][0][13] ? -snap[0][s][0] : snap[0][s][0];
-      abs_q[s] <= snap[0][s][1][13] ? -snap[0][s][1] : snap[0][s][1];
-      neg_i[s] <= snap[0][s][0][13];
-      neg_q[s] <= snap[0][s][1][13];
-      zero_i[s] <= (snap[0][s][0] == 14'd0);
-      zero_q[s] <= (snap[0][s][1] == 14'd0);
+      abs_i[s] <= phase_sums[s][0][13] ? -phase_sums[s][0] : phase_sums[s][0];
+      abs_q[s] <= phase_sums[s][1][13] ? -phase_sums[s][1] : phase_sums[s][1];
+      neg_i[s] <= phase_sums[s][0][13];
+      neg_q[s] <= phase_sums[s][1][13];
+      zero_i[s] <= (phase_sums[s][0] == 14'd0);
+      zero_q[s] <= (phase_sums[s][1] == 14'd0);
     end
   end
 
-  logic             mag_valid;
   logic [2:0]       mag_phase;
   logic [1:0][14:0] mag;
   logic [1:0][2:0]  mag_octant;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_valid <= 1'b0;
       mag_phase <= '0;
@@ -266,7 +286,7 @@ module dar_detect
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     for (int s = 0; s < 2; s++) begin
       mag[s] <= {1'b0, abs_i[s]} + {1'b0, abs_q[s]};
       if (zero_i[s] && zero_q[s]) begin
@@ -288,9 +308,8 @@ module dar_detect
   logic [1:0][14:0] best_mag;
   logic [1:0][2:0]  best_phase;
   logic [1:0][2:0]  best_octant;
-  logic             judge;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scan_clk) begin
     if (mag_valid) begin
       for (int s = 0; s < 2; s++) begin
         if (mag_phase == 3'd0 || mag[s] > best_mag[s]) begin
@@ -302,7 +321,7 @@ module dar_detect
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       judge <= 1'b0;
     end else begin
@@ -327,7 +346,18 @@ module dar_detect
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Counters at zero hold, so their clock runs only on a report or a tick
+  // while one of them counts.
+  logic hold_clk;
+
+  dar_clk_gate u_hold_gate (
+    .clk     (clk),
+    .en      (judge || (tick && |hold) || !rst_n),
+    .test_en (test_mode),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= '0;
     end else begin
@@ -344,10 +374,20 @@ module dar_detect
   end
 
   // REPORTS
+  // Between judgements the second report moves up once and then holds. The
+  // header's upper bits are always zero, so the compare leaves them out.
   logic        second_valid;
   logic [27:0] second_header;
+  logic        report_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dar_clk_gate u_report_gate (
+    .clk     (clk),
+    .en      (judge || arr_valid || second_valid || arr_header[18:0] != second_header[18:0] || !rst_n),
+    .test_en (test_mode),
+    .gclk    (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
       arr_valid <= 1'b0;
       arr_header <= '0;

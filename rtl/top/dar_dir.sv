@@ -2,6 +2,7 @@
 module dar_dir (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // WRITERS
   input  logic         arr_wr,
@@ -27,8 +28,9 @@ module dar_dir (
   logic [5:0] host_addr;
   logic [27:0] host_data;
   logic [6:0] clear_addr;
+  logic write_clk;                          // stops while no write is due
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (arr_wr) begin
       arr_addr <= arr_slot;
       arr_data <= arr_header;
@@ -40,7 +42,7 @@ module dar_dir (
   end
 
   // Entries are cleared one per cycle after reset, so that a slot never written reads as zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       arr_pending <= 1'b0;
       host_pending <= 1'b0;
@@ -57,6 +59,14 @@ module dar_dir (
   end
 
   assign ready = clear_addr[6];
+
+  // The memory keeps the free clock, and reads need none of these registers.
+  dar_clk_gate u_gate (
+    .clk     (clk),
+    .en      (arr_wr || host_wr || arr_pending || host_pending || !ready || !rst_n),
+    .test_en (test_mode),
+    .gclk    (write_clk)
+  );
 
   // PORT
   logic ram_en;

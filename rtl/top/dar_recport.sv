@@ -4,7 +4,7 @@ module dar_recport
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_mode,     // qualifies assertions only
+  input  logic              test_mode,
 
   // ARRIVAL CLAIM
   input  logic              claim_ok,
@@ -52,8 +52,10 @@ module dar_recport
   input  logic [3:0][127:0] rec_rep_state
 );
 
+  logic port_clk;                            // stops while no access or report is under way
+
   // RELEASES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       rel_valid <= 4'd0;
       rel_slot <= '0;
@@ -84,7 +86,7 @@ module dar_recport
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     for (int p = 0; p < 4; p++) begin
       if (queue_push[p]) begin
         queue_link[p][queue_wr[p]] <= rec_rep_link[p][5:0];
@@ -95,7 +97,7 @@ module dar_recport
 
   // The allocator's verdict on a report is written into its queue entry one cycle after the push, to keep the
   // slot lookup off the path from the partition.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       pushed <= 4'd0;
       queue_ok <= '0;
@@ -107,7 +109,7 @@ module dar_recport
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_wr <= 4'd0;
       queue_rd <= 4'd0;
@@ -162,7 +164,7 @@ module dar_recport
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (load) begin
       current_link <= queue_link[source][queue_rd[source]];
       current_state <= queue_state[source][queue_rd[source]];
@@ -186,7 +188,7 @@ module dar_recport
   assign handoff_slot = current_link;
   assign link_error = current_valid && current_ok && !second_word && !link_staged;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_ok <= 1'b0;
@@ -215,7 +217,7 @@ module dar_recport
   assign ask_slot = op_slot;
 
   // BOUNDARY REGISTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_wr_valid <= 4'd0;
       rec_wr_kind <= '0;
@@ -254,7 +256,7 @@ module dar_recport
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     for (int p = 0; p < 4; p++) begin
       if (arrival_to[p]) begin
         rec_wr_data[p] <= {36'd0, claim_header};
@@ -265,5 +267,20 @@ module dar_recport
       end
     end
   end
+
+  // CLOCK GATE
+  // Every register here holds its value while no claim, host access, handoff
+  // or boundary report is under way and the boundary valid bits are low.
+  logic port_en;
+
+  assign port_en = claim_ok || op_any || current_valid || |queue_busy || |pushed || |rec_rep_valid || |rel_valid
+                   || |rec_wr_valid || |rec_rd_valid || |rec_req_valid || !rst_n;
+
+  dar_clk_gate u_gate (
+    .clk     (clk),
+    .en      (port_en),
+    .test_en (test_mode),
+    .gclk    (port_clk)
+  );
 
 endmodule

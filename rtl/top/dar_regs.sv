@@ -4,6 +4,7 @@ module dar_regs
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
 
   // HOST REQUESTS
   input  logic              core_req,
@@ -113,6 +114,7 @@ module dar_regs
 
   state_t state;
   mode_t mode;
+  logic reg_clk;                             // stops between host requests and events
 
   // HOST REGISTERS
   logic detector_on;
@@ -250,7 +252,7 @@ module dar_regs
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
       mode <= M_ACTIVATE;
@@ -327,7 +329,7 @@ module dar_regs
   end
 
   // HOST REGISTER WRITES
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       detector_on <= 1'b0;
       select <= 3'd0;
@@ -372,7 +374,7 @@ module dar_regs
   end
 
   // Loaded straight from the memory's read port.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reg_clk) begin
     if (state == S_DIR_LOAD) dir_data <= dir_rd_data;
   end
 
@@ -381,7 +383,7 @@ module dar_regs
 
   assign irq_clear = host_write && state == S_IDLE && core_addr == ADDR_IRQ_STATUS ? core_wdata[1:0] : 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       arrivals <= 16'd0;
       arrival_drops <= 16'd0;
@@ -400,5 +402,20 @@ module dar_regs
       core_irq <= |(irq_status & irq_enable);
     end
   end
+
+  // CLOCK GATE
+  // Between requests and events only the interrupt output may still follow
+  // a change of its status or enable.
+  logic reg_en;
+
+  assign reg_en = core_req || state != S_IDLE || res_go || free_go || arr_claim || arr_drop || frame_slip
+                  || queue_drop || link_error || core_irq != |(irq_status & irq_enable) || !rst_n;
+
+  dar_clk_gate u_gate (
+    .clk     (clk),
+    .en      (reg_en),
+    .test_en (test_mode),
+    .gclk    (reg_clk)
+  );
 
 endmodule

@@ -2,6 +2,7 @@
 module dar_symq (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic [3:0]       pq_valid,
   input  logic [3:0][31:0] pq_data,
   output logic [3:0]       pq_ready,
@@ -22,6 +23,7 @@ module dar_symq (
   logic [1:0]  take_part;
   logic        report_valid;
   logic [31:0] report;
+  logic        collect_clk;                  // stops while no report is on its way
 
   assign candidate = pq_valid & ~pq_ready;
 
@@ -48,7 +50,7 @@ module dar_symq (
 
   assign take = |(pq_valid & pq_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collect_clk or negedge rst_n) begin
     if (!rst_n) begin
       pq_ready <= '0;
       next_part <= '0;
@@ -62,7 +64,7 @@ module dar_symq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collect_clk) begin
     if (take) begin
       report <= {take_part, pq_data[take_part][29:0]};
     end
@@ -81,7 +83,7 @@ module dar_symq (
   assign full = (write_ptr[8] != read_seen[8]) && (write_ptr[7:0] == read_seen[7:0]);
   assign write_en = report_valid && !full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collect_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_seen <= '0;
@@ -102,6 +104,7 @@ module dar_symq (
   logic [31:0] word;
   logic        word_valid;
   logic        low_half;
+  logic        output_clk;                   // stops while the queue is empty and the last beat has left
 
   assign read_en = (read_ptr != write_seen) && !read_pending;
 
@@ -118,9 +121,17 @@ module dar_symq (
 
   // OUTPUT STAGE
   // A read is issued while the held word sends its upper half, so reports can leave back to back.
+  // The write pointer's copy keeps the free clock, so that it is sampled exactly as before.
   always_ff @(posedge sym_clk or negedge sym_rst_n) begin
     if (!sym_rst_n) begin
       write_seen <= '0;
+    end else begin
+      write_seen <= write_ptr;
+    end
+  end
+
+  always_ff @(posedge output_clk or negedge sym_rst_n) begin
+    if (!sym_rst_n) begin
       read_ptr <= '0;
       read_pending <= 1'b0;
       word_valid <= 1'b0;
@@ -128,7 +139,6 @@ module dar_symq (
       sym_valid <= 1'b0;
       sym_data <= '0;
     end else begin
-      write_seen <= write_ptr;
       read_pending <= read_en;
       if (read_en) begin
         read_ptr <= read_ptr + 9'd1;
@@ -149,10 +159,28 @@ module dar_symq (
     end
   end
 
-  always_ff @(posedge sym_clk) begin
+  always_ff @(posedge output_clk) begin
     if (read_pending) begin
       word <= read_data;
     end
   end
+
+  // CLOCK GATES
+  // Both sides hold while nothing is on its way. The read pointer's copy
+  // runs until it equals the pointer, and the output stage until the queue
+  // is empty and its last beat has left.
+  dar_clk_gate u_collect_gate (
+    .clk     (clk),
+    .en      (|pq_valid || |pq_ready || report_valid || queue_drop || read_seen != read_ptr || !rst_n),
+    .test_en (test_mode),
+    .gclk    (collect_clk)
+  );
+
+  dar_clk_gate u_output_gate (
+    .clk     (sym_clk),
+    .en      (read_ptr != write_seen || read_pending || word_valid || low_half || sym_valid || !sym_rst_n),
+    .test_en (test_mode),
+    .gclk    (output_clk)
+  );
 
 endmodule

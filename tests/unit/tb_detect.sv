@@ -4,6 +4,7 @@ module tb_detect;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic        word_valid = 1'b0;
   logic [7:0]  hist_addr = '0;
   logic [31:0] word_data = '0;
