@@ -123,20 +123,40 @@ $(POWER_DIR)/workload.vcd: $(POWER_DIR)/netlist.f $(POWER_BENCH) tests/power/pow
 	rm $@.new
 
 # WHOLE-CHIP POWER
+# Each run also writes the power of every cell, which power-breakdown groups
+# by hierarchy.
 $(POWER_DIR)/%_power.rpt: $(POWER_DIR)/%.vcd $(addprefix $(POWER_DIR)/in/,dar_top.v dar_part.v dar_top.spef dar_part.spef) \
     flow/power/power.tcl constraints/dar_top.sdc
 	$(call openroad_run,power $*,flow/power/power.tcl,$(POWER_DIR)/$*_power.log, \
 	    POWER_TOP_NETLIST=$(POWER_DIR)/in/dar_top.v POWER_PART_NETLIST=$(POWER_DIR)/in/dar_part.v \
 	    POWER_TOP_SPEF=$(if $(POWER_TOP_SPEF),$(POWER_DIR)/in/dar_top.spef) \
-	    POWER_PART_SPEF=$(POWER_DIR)/in/dar_part.spef POWER_ACTIVITY=$< \
-	    POWER_SCOPE=power_harness/bench/dut POWER_REPORT=$@.new)
+	    POWER_PART_SPEF=$(if $(POWER_PART_SPEF),$(POWER_DIR)/in/dar_part.spef) POWER_ACTIVITY=$< \
+	    POWER_SCOPE=power_harness/bench/dut POWER_REPORT=$@.new POWER_CELLS=$(POWER_DIR)/$*_cells.rpt.new)
 	@test -s $@.new || { echo "power $*: no report written"; exit 1; }
+	mv $(POWER_DIR)/$*_cells.rpt.new $(POWER_DIR)/$*_cells.rpt
 	mv $@.new $@
+
+$(POWER_DIR)/%_cells.rpt: $(POWER_DIR)/%_power.rpt ;
 
 power-check: $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/workload_power.rpt
 	@echo "inputs:"; cat $(POWER_DIR)/in/inputs.txt
 	$(PYTHON) scripts/power_check.py ratio --idle $(POWER_DIR)/idle_power.rpt \
 	    --workload $(POWER_DIR)/workload_power.rpt --limit $(POWER_LIMIT_PCT)
+
+# Standard-cell power of both runs by level, unit, clock tree and logic.
+power-breakdown: $(POWER_DIR)/idle_cells.rpt $(POWER_DIR)/workload_cells.rpt
+	$(PYTHON) scripts/power_check.py breakdown --idle $(POWER_DIR)/idle_cells.rpt \
+	    --workload $(POWER_DIR)/workload_cells.rpt $(POWER_DIR)/in/dar_top.v $(POWER_DIR)/in/dar_part.v
+
+# QUICK ESTIMATE
+# Both synthesized netlists, with ideal clocks and no parasitics, in a folder
+# of their own. It leaves out the clock trees, so it follows changes of the
+# RTL but not the check's own figures.
+POWER_ESTIMATE_DIR ?= build/power_estimate
+
+power-estimate: build/synth/ihp/dar_top/netlist.v build/synth/ihp/dar_part/netlist.v
+	$(MAKE) --no-print-directory power-breakdown power-check POWER_DIR=$(POWER_ESTIMATE_DIR) POWER_TOP_ROUTED= \
+	    POWER_PART_NETLIST=build/synth/ihp/dar_part/netlist.v POWER_PART_SPEF= POWER_PART_DEF=
 
 # STATIC IR DROP
 # Each partition instance is analysed with its own workload activity, and the
@@ -173,6 +193,6 @@ ir-check: $(IR_PARTS:%=$(IR_DIR)/%.log) $(IR_TOP_RUN)
 	    --supply $(IR_SUPPLY_V) --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) \
 	    --total-limit $(IR_TOTAL_LIMIT_PCT)
 
-.NOTPARALLEL: power-check ir-check
-.PHONY: power-check ir-check FORCE
+.NOTPARALLEL: power-check power-breakdown power-estimate ir-check
+.PHONY: power-check power-breakdown power-estimate ir-check FORCE
 FORCE:
