@@ -70,3 +70,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - n/a
      - n/a
      - idle power 59.1%, IR 1.358%
+   * - ``idle_power``
+     - both
+     - GDS, own checks
+     - +0.273
+     - 0
+     - +0.115
+     - 3 (top)
+     - 0
+     - idle power 26.6%
