@@ -118,11 +118,13 @@ set module_places {
 set place_regions {
   detect  {u_capture.* u_detect.*}                                   west   1400
   output  {u_symq.read_* u_symq.write_* u_symq.sym_* u_symq.word* u_symq.low_half*} 6900 east
-  control {u_ctrl.u_apb.* u_ctrl.u_alloc.*}                          3300   5100
+  control {u_ctrl.u_apb.* u_ctrl.u_alloc.*}                          3127   5127
   reset   {u_clkrst.u_sync_clk.*}                                    3800   4450
 }
 # The symbol collector, which takes reports from all four partitions, stays
-# free of the output region. The reset of clk is synchronized where the south
+# free of the output region. The control region spans the whole control
+# range, since at 3300 um its west edge overflowed by a track once the
+# clock gates were in. The reset of clk is synchronized where the south
 # pads' nets enter the spine, so that its branches to the four partitions
 # start in the middle.
 set region_rounds 8
@@ -161,8 +163,9 @@ set cts_cluster_size  8                 ;# the library's fanout limit
 # The spine uses about 4% of the routing resource, and the demand gathers in
 # the band above the partitions' pin edge, so the adjustments are small.
 # Metal2 keeps the most in reserve, since crowding it slows detailed routing
-# on this kit.
-set route_adjustments {Metal2 0.2 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+# on this kit. At 0.2 on Metal2, the gcells over a partition's pin edge
+# overflowed by one or two tracks.
+set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
 set antenna_master sg13g2_antennanp
 set diode_offset   40.0                 ;# um above a partition input, clear of the pin edge's gcells
 set antenna_margin 30                   ;# percent below the rule's ratios
