@@ -74,5 +74,5 @@ reason = "lockup latches where a scan chain passes from the free clock to a lane
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
-to = ["clockgate$_*.SCE", "u_lane_gate*.u_cell.SCE"]
+to = ["clockgate$_*.SCE", "u_*_gate*.u_cell.SCE"]
 reason = "test_mode changes only while the clocks are stopped, and then holds every clock gate open for shift"
