@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below was shown by a failing case, and the plan was changed as stated. The last column names the test or run that covers the fix.
 
-R11 to R16 come from a second reading of the plan and the requirements. Each was turned into a directed test and run on the design as built. Those that held only for the plan say so, and their tests stay in.
+R11 to R16 come from a second reading of the plan and the requirements, and R17 from the first idle power measurement. Each was turned into a directed test and run on the design as built. Those that held only for the plan say so, and their tests stay in.
 
 The ``preamble_once`` run also showed a fault of the RTL rather than the plan. The top granted a partition again in the cycle after a take, on a ``pq_valid`` that still showed the report just taken, and acknowledged the next report one cycle before it appeared, so that report was lost without a count. The top now waits two cycles, as the interface document states, and testbench run ``report_collection`` covers it.
 
@@ -96,3 +96,8 @@ The ``preamble_once`` run also showed a fault of the RTL rather than the plan. T
      - low
      - Not applicable as built. The sky130 ring is four 1024x8 macros side by side, one byte lane each, so there is no read mux and no select flop.
      - port comparison (equal flops per clock domain, every memory mapped)
+   * - R17
+     - Idle standard-cell power was 59.1% of the 64-user workload's (66.6 against 112.7 mW). Only the lane datapaths stopped: the sequencers fetched all eight records every block, and the top had no clock gates, so all of its flops and both levels' clock trees switched every cycle.
+     - high
+     - A clock gate through the kit's wrapper for every unit that can wait, open whenever one of its registers could change, in reset and in test mode. The sequencer fetches only live records, and data registers load only with their valid bits. The limit is still missed at 26.6%, which is listed as pending.
+     - own idle power check on the routed layouts; every testbench run with the same port trace as before the change; partition equivalence and scan shift
