@@ -708,7 +708,8 @@ module dar_tb;
 
   always @(negedge rst_n) have_first = 1'b0;
 
-  // In test mode the output carries the scan chains, and sym_clk is clk.
+  // In test mode the output carries the scan chains, and sym_clk is clk. Until the first reset the
+  // output stage holds its power-up state, so beats before then are not judged.
   always @(negedge sym_clk) begin
     if (test_mode) begin
       have_first = 1'b0;
@@ -725,7 +726,7 @@ module dar_tb;
           else scoreboard.report({first_beat, sym_data}, $realtime);
         end
       end else begin
-        if (have_first && rst_n) fail("report with one beat");
+        if (have_first && rst_n && !in_core_reset) fail("report with one beat");
         have_first = 1'b0;
       end
     end
