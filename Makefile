@@ -59,3 +59,11 @@ signoff: part-final top-final
 	exit $$status
 
 .PHONY: signoff
+
+# DOCUMENT PICTURES
+# The layout pictures in doc/images are the flows' own, scaled down.
+doc-pictures: part-picture $(TOP_RESULTS)/8_route.png
+	convert build/dar_part/dar_part.png -resize 640x -colors 256 doc/images/dar_part.png
+	convert $(TOP_RESULTS)/8_route.png -resize 800x -colors 256 doc/images/dar_top.png
+
+.PHONY: doc-pictures

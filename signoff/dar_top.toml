@@ -1,10 +1,19 @@
 include = "signoff/dar_top.limits.toml"
 design = "design.json"
 
+patience = 3
+
 [files]
 synth = "build/synth/ihp/dar_top/netlist.v"
 def = "build/dar_top/final.def"
-gds = "build/dar_top/final.gds"
+gds = "build/dar_top/final_fill.gds"
+
+# DECKS
+# The die holds far more than 10,000 cells on 33 mm2, so the main rules run
+# as at a release, and the extra rules, which would take hours here, are
+# left out.
+[decks]
+extra_rules = false
 
 # CORNERS
 [[corner]]
