@@ -49,7 +49,7 @@ ci: bench unit-part unit-part-cases early-part equiv-part early-top pad-order-ch
 OWN_CHECKS := compare unit-part unit-part-cases reset-check reset-check-netlist scan-check flat-timing \
     power-check ir-check pad-order-check part-floorplan-check
 
-signoff: part-final top-final
+signoff: part-final top-final top-fill
 	status=0; \
 	signoff run signoff/dar_part.toml || status=1; \
 	signoff run signoff/dar_top.toml || status=1; \

@@ -81,6 +81,20 @@ $(TOP_RESULTS)/final.gds: $(TOP_RESULTS)/9_final.odb scripts/merge_gds.py $(TOP_
 	    || { tail -n 30 $(TOP_RESULTS)/gds.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
+# FILL
+# Density fill goes into the merged GDS alone, as shapes of the top cell. The
+# log ends with the script's own estimate of each layer's density.
+TOP_FILL_DIR ?= build/fill
+
+$(TOP_RESULTS)/final_fill.gds: $(TOP_RESULTS)/final.gds flow/dar_top/fill.py
+	mkdir -p $(TOP_FILL_DIR)
+	$(PYTHON_EXE) flow/dar_top/fill.py $< --top dar_top --threads $(TOP_THREADS) --out $@.new \
+	    --report $(TOP_FILL_DIR)/density.json > $(TOP_FILL_DIR)/fill.log 2>&1 \
+	    || { tail -n 30 $(TOP_FILL_DIR)/fill.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+top-fill: $(TOP_RESULTS)/final_fill.gds
+
 # PICTURES
 # Drawn by OpenROAD itself offscreen, from the DEF of each stage.
 $(TOP_RESULTS)/%.png: $(TOP_RESULTS)/%.odb flow/dar_top/picture.tcl
@@ -100,4 +114,4 @@ pad-order-doc:
 pad-order-check:
 	$(PYTHON_EXE) flow/dar_top/pad_order_doc.py --check doc/pad_order.rst
 
-.PHONY: top-floorplan top-place top-route top-final pad-order-doc pad-order-check
+.PHONY: top-floorplan top-place top-route top-final top-fill pad-order-doc pad-order-check
