@@ -46,9 +46,9 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
    * - ``partition_signoff``
      - part
      - sign-off
-     - +1.361
+     - +1.765
      - 0
-     - +0.126
+     - +0.114
      - 0
      - 0
      - SIGNOFF PASS
@@ -79,3 +79,30 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 3 (top)
      - 0
      - idle power 26.6%
+   * - ``top_pad_nets``
+     - top
+     - GDS, flat timing
+     - +0.400 (flat)
+     - 0
+     - +0.004 (flat, shift)
+     - 0
+     - 0
+     - pad nets loaded in repair
+   * - ``top_signoff_trial``
+     - top
+     - sign-off without DRC
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 21 checks passed, 6 failed and fixed
+   * - ``top_signoff``
+     - top
+     - sign-off
+     - +0.604
+     - 0
+     - +0.124
+     - 0
+     - 0
+     - 41,336 cells, 29 checks passed, port skew 1.2024 ns
