@@ -897,7 +897,7 @@ module dar_part_cases_tb;
     end
   end
 
-  // DIRECTED HELPERS
+  // DIRECTED TASKS
   function automatic op_t make_op(int kind, int slot, int word, logic [63:0] data, int link);
     op_t n;
     n.kind = kind;
