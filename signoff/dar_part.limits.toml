@@ -21,3 +21,14 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 2190000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.38
+max = 1.42
