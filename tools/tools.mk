@@ -49,3 +49,25 @@ tools-check:
 	done
 
 .PHONY: tools-check
+
+# UNIT SIZES
+# Each unit of the top synthesized alone, for the plan's size table. The
+# flat netlist's count less the units and the pads is what synthesis adds
+# between the units (buffers, mostly).
+TOP_UNITS := dar_ctrl dar_detect dar_capture dar_bcast dar_symq dar_clkrst
+
+build/synth/units/%.log: tools/unit_size.tcl $(RTL_dar_top) $(KIT_RTL_ihp)
+	mkdir -p $(@D)
+	printf '%s\n' $(RTL_dar_top) $(KIT_RTL_ihp) > $(@D)/$*.f
+	SYNTH_THREADS=$(SYNTH_THREADS) TMPDIR=/tmp $(GATESYN) tools/unit_size.tcl $* $(@D) $(@D)/$*.f > $@.new 2>&1 \
+	    || { tail -n 30 $@.new; exit 1; }
+	mv $@.new $@
+
+unit-sizes: $(TOP_UNITS:%=build/synth/units/%.log) build/synth/ihp/dar_top/netlist.v
+	@for unit in $(TOP_UNITS); do \
+	    count=$$(sed -n "/^=== $$unit ===$$/,/cells$$/p" build/synth/units/$$unit.log | awk '/ cells$$/ {print $$1}'); \
+	    test -n "$$count" || { echo "unit-sizes: no cell count for $$unit"; exit 1; }; \
+	    printf '%-12s %6d\n' $$unit $$count; \
+	done
+
+.PHONY: unit-sizes
