@@ -8,12 +8,12 @@ The core clock is 102.4 MHz, so the chip sees exactly one complex sample per cor
 Levels
 ------
 
-=============  ===========  ======  ======================  ============
-Level          Module       Copies  Own cells (estimate)    SRAM macros
-=============  ===========  ======  ======================  ============
-top            ``dar_top``  1       13,000                  3
-partition      ``dar_part`` 4       18,000 each             4 each
-=============  ===========  ======  ======================  ============
+=========  ============  ======  ====================  ===========
+Level      Module        Copies  Own cells (estimate)  SRAM macros
+=========  ============  ======  ====================  ===========
+top        ``dar_top``   1       13,000                3
+partition  ``dar_part``  4       18,000 each           4 each
+=========  ============  ======  ====================  ===========
 
 ``dar_top`` is the whole die: the pad ring, the top's own logic and four placed copies ``u_part0`` to ``u_part3`` of the hardened ``dar_part``. The chip holds about 85,000 placed cells and 19 SRAM macros.
 
@@ -62,15 +62,15 @@ There are two modes. In ``func`` the clocks are as above. In ``shift`` the ``clk
 Memories
 --------
 
-=======================  =====  ==================================  =======================================  ===================
-Logical memory           Count  IHP macro                           sky130 reference                         Clocks
-=======================  =====  ==================================  =======================================  ===================
-sample ring 1024x32 2P   8      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  4 x ``sky130_sram_1kbyte_1rw1r_8x1024_8``   W ``clk``, R lane
+=======================  =====  ====================================  =========================================  ========================
+Logical memory           Count  IHP macro                             sky130 reference                           Clocks
+=======================  =====  ====================================  =========================================  ========================
+sample ring 1024x32 2P   8      ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  4 x ``sky130_sram_1kbyte_1rw1r_8x1024_8``  W ``clk``, R lane
 context bank 64x64 1P    8      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``clk``
 preamble history 256x32  1      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ``sky130_sram_1kbyte_1rw1r_32x256_8``      ``clk``
 user directory 64x64 1P  1      ``RM_IHPSG13_1P_64x64_c2_bm_bist``    2 x ``sky130_sram_1kbyte_1rw1r_32x256_8``  ``clk``
 symbol queue 256x32 2P   1      ``RM_IHPSG13_2P_256x32_c2_bm_bist``   ``sky130_sram_1kbyte_1rw1r_32x256_8``      W ``clk``, R ``sym_clk``
-=======================  =====  ==================================  =======================================  ===================
+=======================  =====  ====================================  =========================================  ========================
 
 Memories, clock gates, clock muxes, the divider and the pads sit only in the per-kit wrappers (``rtl/kit/ihp`` and ``rtl/kit/sky130``), which have the same module names. No wrapper holds a flop but the divider, so the per-domain flop counts of the two kits compare directly. For that reason the sky130 ring is four 1024x8 macros side by side: a split in depth would need a flop to steer the read data. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied off.
 
@@ -80,6 +80,25 @@ Sizes
 -----
 
 Each lane's state is mostly its records: 512 bits in the fetch buffer, the working registers and the write-back buffer each. The sums take ``2 x 18 x TAPS`` bits, and one tap costs about 120 cells with its adders. We derive the outline from the post-scan netlist of the first synthesis, as recorded in the runs table.
+
+The top's own logic came out far above the requirements' estimate of 13,000 cells. Its synthesized netlist holds 23,627 cells besides the macros and the partitions, and most of the excess is the control block. Its record ports hold a two-entry queue of 128-bit handoff states for each partition (1,024 flops) and the boundary registers toward all four partitions. We plan the top at that size. Synthesizing each unit alone at the core period (``make unit-sizes``) splits it as follows:
+
+==========================================================  ======
+Unit                                                        Cells
+==========================================================  ======
+Control block with record ports and handoff queues          13,114
+Detector                                                    7,420
+Capture and broadcast                                       1,636
+Symbol queue                                                564
+Clock and reset wrapper                                     17
+Buffers and boundary logic of the flat netlist              876
+Top, synthesized                                            23,627
+Pads (signal and supply cells, not counted above)           174
+==========================================================  ======
+
+The control block also holds the APB slave, the allocator, the register block and the directory. The row of buffers is the flat netlist less the units alone: buffers for the broadcast and the record ports across the spine, and logic sized for the partition boundary and pad budgets, which the units alone do not see. Each unit's figure leaves out its SRAM macro, and the counts are pre-scan.
+
+The sign-off size bar is a ceiling, not an estimate. The locked planned sizes are twice the requirements' estimates (26,000 cells for the top and 36,000 for the partition), because synthesis settings alone move a count by about half, and the bar allows 1.5 times those.
 
 Partition outline: (cells + macros) / core area = 52%, as a 1.4:1 landscape rectangle. The four macros take 0.63 mm2 (two rings of 685.49 x 385.37 um and two banks of 784.48 x 64.36 um). With the plan's 0.40 mm2 of cells that is 1.98 mm2, or 1665 x 1189 um.
 
