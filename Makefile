@@ -42,20 +42,21 @@ ci: bench unit-part unit-part-cases early-part equiv-part early-top pad-order-ch
 .PHONY: bench bench-part bench-top compare early-part early-top ci
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the sign-off command on the
-# partition (whose whole run the top's levels check reads) and on the top,
-# then the project's own checks. Each step runs even when an earlier check
-# fails, and the target fails at the end if any did.
+# Every level from a clean checkout to GDS, then the project's own checks,
+# then the sign-off command on the partition (whose whole run the top's
+# levels check reads) and on the top. The own checks come first because the
+# sign-off runs plant faults in copies of their results. Each step runs even
+# when an earlier check fails, and the target fails at the end if any did.
 OWN_CHECKS := compare unit-part unit-part-cases reset-check reset-check-netlist scan-check flat-timing \
     power-check ir-check pad-order-check part-floorplan-check
 
 signoff: part-final top-final top-fill
 	status=0; \
-	signoff run signoff/dar_part.toml || status=1; \
-	signoff run signoff/dar_top.toml || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
+	signoff run signoff/dar_part.toml || status=1; \
+	signoff run signoff/dar_top.toml || status=1; \
 	exit $$status
 
 .PHONY: signoff

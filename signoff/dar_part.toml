@@ -76,3 +76,30 @@ scheme = "static"
 from = ["test_mode"]
 to = ["clockgate$_*.SCE", "u_*_gate*.u_cell.SCE"]
 reason = "test_mode changes only while the clocks are stopped, and then holds every clock gate open for shift"
+
+# FAULTS
+# make -o keeps the layout stages and synthesis from running again, which
+# would take long or write over the damaged file.
+[[fault]]
+name = "sram_turned_around"
+build = "python3 tests/faults/rotate_macro.py"
+command = "make part-floorplan-check -o build/dar_part/7_check.odb"
+says = "FAIL  orientation"
+needs = ["build/dar_part/6_place.def", "build/dar_part/4_scan.def"]
+
+# The partition's half of scan-check, since the top's shift simulation takes
+# about five minutes.
+[[fault]]
+name = "scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py"
+command = "make scan-check-part SIM_THREADS=2"
+says = "measured length"
+needs = ["build/dar_part/final.v"]
+
+[[fault]]
+name = "sky130_flop_dropped"
+build = "python3 tests/faults/drop_flop.py"
+command = "make compare -o synth"
+says = "FAIL flops on clk differ"
+needs = ["build/synth/ihp/dar_part/netlist.v", "build/synth/sky130/dar_part/netlist.v",
+    "build/synth/ihp/dar_top/netlist.v", "build/synth/sky130/dar_top/netlist.v"]

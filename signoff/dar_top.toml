@@ -207,3 +207,51 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["constraints/dar_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# FAULTS
+[[fault]]
+name = "apb_error_without_reset"
+patch = "tests/faults/pslverr_reset.patch"
+command = "make reset-check SIM_THREADS=2"
+says = "control outputs unknown in reset before the first clock edge"
+
+[[fault]]
+name = "netlist_error_flop_without_reset"
+build = "python3 tests/faults/untie_reset.py"
+command = "make reset-check-netlist SIM_THREADS=2"
+says = "control outputs unknown in reset before the first clock edge"
+needs = ["build/synth/ihp/dar_top/netlist.v", "build/synth/ihp/dar_part/netlist.v"]
+
+[[fault]]
+name = "top_spef_net_lost"
+build = "python3 tests/faults/drop_spef_net.py"
+command = "make flat-timing FLAT_THREADS=2"
+says = "loaded drivers without parasitics"
+needs = ["build/dar_top/final.v", "build/dar_top/final.spef", "build/dar_part/final.v",
+    "build/dar_part/final_slow.spef", "build/dar_part/final_fast.spef"]
+
+# The judging step of ir-check, on the logs and reports of its analysis
+# runs, which take about fifteen minutes after the workload simulation.
+[[fault]]
+name = "partition_ground_drop"
+build = "python3 tests/faults/raise_ir_drop.py"
+command = """\
+    make ir-check POWER_TOP_ROUTED=yes POWER_TOP_DEF=build/dar_top/final.def \
+    -o build/power/ir/u_part0.log -o build/power/ir/u_part1.log -o build/power/ir/u_part2.log \
+    -o build/power/ir/u_part3.log -o build/power/ir/top.log"""
+says = "static IR drop: FAIL"
+
+# The judging step of power-check, on the reports of its power runs. Idle
+# power is still over its limit (idle-power in signoff/pending), so the limit
+# is raised to 100% here, and only the reading of a damaged report is tested.
+[[fault]]
+name = "idle_report_without_total"
+build = "python3 tests/faults/drop_power_total.py"
+command = "make power-check POWER_LIMIT_PCT=100 -o build/power/idle_power.rpt -o build/power/workload_power.rpt"
+says = "no Total row in the power table"
+
+[[fault]]
+name = "prdata_pads_swapped"
+patch = "tests/faults/pad_swap.patch"
+command = "make pad-order-check"
+says = "differs from the pad table"

@@ -1,0 +1,16 @@
+import os
+import re
+from pathlib import Path
+
+netlist = Path("build/synth/sky130/dar_part/netlist.v")
+text = netlist.read_text()
+
+# First plain data flop of the sky130 partition, as if synthesis had dropped it
+match = re.search(r"^\s*sky130_fd_sc_hd__dfxtp_1\s+(\S+)\s*\(.*?\);\n", text, re.M | re.S)
+if not match:
+    raise SystemExit(f"{netlist}: no sky130_fd_sc_hd__dfxtp_1")
+print(f"{netlist}: removed {match.group(1)}")
+
+new = netlist.with_name(netlist.name + ".new")
+new.write_text(text[:match.start()] + text[match.end():])
+os.replace(new, netlist)
