@@ -85,7 +85,16 @@ unit-part:
 	@cp tests/unit/dar_part_tb.f $(SIM_OUT)/part/files.f
 	$(call sim_run,part,dar_part_tb,,dar_part_tb: PASS)
 
-.PHONY: unit-part unit-part-cases $(PART_CASE_RUNS)
+# PARTITION NETLIST
+# The same testbench on the synthesized partition, from an unknown start.
+unit-part-netlist:
+	$(call need_files,part_netlist,$(SIM_RTL_DIR)/dar_pkg.sv $(RESET_PART_NETLIST))
+	@mkdir -p $(SIM_OUT)/part_netlist
+	@{ printf -- '-v %s\n' $(KIT_CELL_MODELS); printf '%s\n' +define+GATE_NETLIST $(SIM_RTL_DIR)/dar_pkg.sv \
+	    $(RESET_PART_NETLIST) $(KIT_SRAM_MODELS) tests/unit/dar_part_tb.sv; } > $(SIM_OUT)/part_netlist/files.f
+	$(call sim_run,part_netlist,dar_part_tb,-nospecify,dar_part_tb: PASS)
+
+.PHONY: unit-part unit-part-cases unit-part-netlist $(PART_CASE_RUNS)
 
 # SCAN SHIFT CHECK
 # The final netlists of the layout and the chain records that stitching
