@@ -47,7 +47,7 @@ ci: bench unit-part unit-part-cases early-part equiv-part early-top pad-order-ch
 # levels check reads) and on the top. The own checks come first because the
 # sign-off runs plant faults in copies of their results. Each step runs even
 # when an earlier check fails, and the target fails at the end if any did.
-OWN_CHECKS := compare unit-part unit-part-cases reset-check reset-check-netlist scan-check flat-timing \
+OWN_CHECKS := compare unit-part unit-part-cases unit-part-netlist reset-check reset-check-netlist scan-check flat-timing \
     power-check ir-check pad-order-check part-floorplan-check
 
 signoff: part-final top-final top-fill

@@ -68,6 +68,21 @@ module dar_part_tb;
     .scan_out      (scan_out)
   );
 
+  // BLOCK COUNTER
+  // The main cycle takes the count held since the falling edge. A gate netlist's flops can change in the same
+  // region as the main cycle's rising edge, and reading them there would race.
+  logic [8:0] cnt;
+  logic [8:0] cnt_fall;
+
+`ifdef GATE_NETLIST
+  assign cnt = {dut.\cnt[8] , dut.\cnt[7] , dut.\cnt[6] , dut.\cnt[5] , dut.\cnt[4] , dut.\cnt[3] , dut.\cnt[2] ,
+                dut.\cnt[1] , dut.\cnt[0] };
+`else
+  assign cnt = dut.cnt;
+`endif
+
+  always @(negedge clk) cnt_fall = cnt;
+
   // SAMPLE HISTORY
   logic [31:0] beat_mem [MAXT][4];
   int          t_abs = 0;                      // sample time of the next beat
@@ -292,10 +307,10 @@ module dar_part_tb;
     ncyc++;
     if (rst_n) begin
       // model decisions at cycle 0 of every block
-      if (dut.cnt[5:0] == 6'd0) begin
+      if (cnt_fall[5:0] == 6'd0) begin
         int b;
         int w_abs;
-        b = int'(dut.cnt[8:6]);
+        b = int'(cnt_fall[8:6]);
         w_abs = (last_t.size() >= 3) ? last_t[last_t.size() - 3] : -1;
         for (int l = 0; l < 2; l++) begin
           int s;
@@ -416,7 +431,7 @@ module dar_part_tb;
       o = ops.pop_front();
       if ($test$plusargs("trace")) begin
         $display("%0d op %0d slot %0d word %0d at block %0d cycle %0d", cur, o.kind, o.slot, o.word,
-                 dut.cnt[8:6], dut.cnt[5:0]);
+                 cnt_fall[8:6], cnt_fall[5:0]);
       end
       rec_wr_slot <= 4'(o.slot);
       rec_wr_word <= 3'(o.word);
@@ -521,8 +536,17 @@ module dar_part_tb;
 
   // Waits so that the next op reaches the partition's input register in cycle c of block b.
   task automatic at_block(int b, int c);
+    int waited;
+    waited = 0;
     @(negedge clk);
-    while (int'(dut.cnt) != (64 * b + c - 2 + 512) % 512) @(negedge clk);
+    while (cnt !== 9'((64 * b + c - 2 + 512) % 512) && waited < 512) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 512) begin
+      $display("%0d: block counter %b never reached block %0d cycle %0d", ncyc, cnt, b, c);
+      errors++;
+    end
     if (ops.size() != 0 || wait_done != 0) begin
       $display("%0d: port busy, directed op for block %0d cycle %0d is late", ncyc, b, c);
       errors++;
