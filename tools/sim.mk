@@ -85,6 +85,13 @@ unit-part:
 	@cp tests/unit/dar_part_tb.f $(SIM_OUT)/part/files.f
 	$(call sim_run,part,dar_part_tb,,dar_part_tb: PASS)
 
+# DETECTOR
+# The arrival detector alone, against a direct computation of every pass.
+unit-detect:
+	@mkdir -p $(SIM_OUT)/detect
+	@cp tests/unit/tb_detect.f $(SIM_OUT)/detect/files.f
+	$(call sim_run,detect,tb_detect,,PASS)
+
 # PARTITION NETLIST
 # The same testbench on the synthesized partition, from an unknown start.
 unit-part-netlist:
@@ -94,7 +101,7 @@ unit-part-netlist:
 	    $(RESET_PART_NETLIST) $(KIT_SRAM_MODELS) tests/unit/dar_part_tb.sv; } > $(SIM_OUT)/part_netlist/files.f
 	$(call sim_run,part_netlist,dar_part_tb,-nospecify,dar_part_tb: PASS)
 
-.PHONY: unit-part unit-part-cases unit-part-netlist $(PART_CASE_RUNS)
+.PHONY: unit-part unit-part-cases unit-part-netlist unit-detect $(PART_CASE_RUNS)
 
 # SCAN SHIFT CHECK
 # The final netlists of the layout and the chain records that stitching
