@@ -196,7 +196,7 @@ module tb_detect;
 
     for (int b = 0; b < 8; b++) begin
       if ((fire[0] && b == fire_band[0]) || (fire[1] && b == fire_band[1])) begin
-        hold[b] = int'(holdoff);
+        hold[b] = (holdoff < 10'd160) ? 160 : int'(holdoff);
       end else if (tick && hold[b] > 0) begin
         hold[b]--;
       end
