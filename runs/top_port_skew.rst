@@ -1,7 +1,7 @@
 Top port skew in shift mode
 ===========================
 
-The top's sign-off misses the clock skew at its port registers in shift mode at the slow corner by 2.4 ps. We tried four changes to the clock structure and the shift-mode repair on copies of the top's layout, judged each with the sign-off command's ``clocks`` and ``slack`` checks and with ``make flat-timing``, and kept none of them. The layout stays as recorded in the top's sign-off run, and the item stays open in ``signoff/pending``.
+The top's sign-off missed the clock skew at its port registers in shift mode at the slow corner by 2.4 ps. We tried four changes to the clock structure and the shift-mode repair on copies of the top's layout, judged each with the sign-off command's ``clocks`` and ``slack`` checks and with ``make flat-timing``, and kept none of them. A fifth, an ECO on the routed design, closed the skew without moving anything else, and is now a stage of the top's flow (``8_eco``).
 
 Cause
 -----
@@ -24,9 +24,24 @@ Attempts
 
 Try C also overflowed one gcell by one track at the control region's west edge, where every wire from the control block to the two western partitions leaves the region, and routed only with the horizontal layers' reserve taken off. Try B's second mode did not keep the hold repair off functional paths either.
 
-What is left
+Fix
+---
+
+The ECO stage reads the routed design, puts one ``sg13g2_buf_1`` on the ``pclk`` mux's test input and one ``sg13g2_dlygate4sd1_1`` after each of the 45 APB input pads, and routes the touched nets again in the router's incremental mode. The buffer moves the APB registers about 0.12 ns later in shift mode. The delay cells give the APB inputs that time back, since shift mode times them against ``clk`` and flat timing read their hold at +0.004 ns before the change and -0.102 ns with the buffer alone. Functional mode gives these inputs 22 ns. Because the stage follows the shift repair, no hold cell moves.
+
+From ``signoff run signoff/dar_top.toml --only clocks,slack,electrical`` and ``make flat-timing`` on the layout with the ECO::
+
+    PASS  slack        48 of 48 items passed
+    PASS  electrical   19 of 19 items passed
+    fail pending/port_skew/shift/slow_1p08V_125C/clk: nothing fails under the pending row ... remove the row
+    figures: period_ns=9.7656 setup_slack_ns=0.60404 hold_slack_ns=0.12445
+    shift  slow    2.079      0.000      0.034     0.000     322    322      0       0     3        PASS
+
+Setup and hold slack are those of the recorded sign-off run, and flat timing's shift-mode hold rose from +0.004 to +0.034 ns. The pending row was removed.
+
+Shift repair
 ------------
 
-The fix that the results point to is a shift-mode hold repair that never pads a driver shared with functional loads. It would insert its delay cells before each failing scan input alone (``insert_buffer -load_pins``), and leave the D-pin ends that fail only in shift mode to a written exception with an assertion that ``scan_en`` selects the scan input in shift mode. Try C's margins show that such a repair would handle about 130 ends instead of 8,300. It needs a whole run of the top's layout and sign-off, which this run did not have time for.
+The tries also show what a cleaner layout would need: a shift-mode hold repair that never pads a driver shared with functional loads. It would insert its delay cells before each failing scan input alone (``insert_buffer -load_pins``), and leave the D-pin ends that fail only in shift mode to a written exception with an assertion that ``scan_en`` selects the scan input in shift mode. Try C's margins show that such a repair would handle about 130 ends instead of 8,300. It would also remove most of the 6,000 shift hold cells, which draw about 1 mW in idle.
 
-The figures come from ``signoff run signoff/dar_top.toml --only clocks,slack`` on each copy, the flow's own corner reports and ``make flat-timing``. The functional setup of the kept layout is +0.604 ns in the top's sign-off run.
+The figures of the tries come from ``signoff run signoff/dar_top.toml --only clocks,slack`` on each copy, the flow's own corner reports and ``make flat-timing``.

@@ -159,6 +159,11 @@ set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
 set cts_cluster_size  8                 ;# the library's fanout limit
 
+# SKEW ECO
+set pclk_test_mux     u_clkrst.u_mux_pclk.u_cell
+set pclk_test_delay   sg13g2_buf_1      ;# about 0.1 ns at the slow corner
+set apb_hold_delay    sg13g2_dlygate4sd1_1   ;# about 0.3 ns at the slow corner
+
 # GLOBAL ROUTE
 # The spine uses about 4% of the routing resource, and the demand gathers in
 # the band above the partitions' pin edge, so the adjustments are small.
