@@ -28,7 +28,7 @@ Top (``clk`` unless noted):
 
 * Input capture (``smp_clk``) registers each beat at the west pads and writes it into an eight-entry asynchronous FIFO with Gray pointers.
 * The sample broadcast reads one beat every other cycle, numbers it (pair, time index ``T``) and drives the ring write bus to the partitions, one register stage per partition. The time index travels with the data, so the extra stages to the far partitions cost nothing.
-* The arrival detector correlates the preamble against a 64-sample history of every sub-band, held in a two-port 256x32. The correlator reads one word a cycle and visits the sub-band pairs and phase groups in turn.
+* The arrival detector correlates the preamble against a 64-sample history of every sub-band, held in a two-port 256x32. The correlator reads one word a cycle and visits the sub-band pairs and phase groups in turn. It takes the samples in pairs and keeps two kinds of sum: the window's total, and for each phase the sum of the samples under a chip of 1. The correlation is the total less twice the phase's sum, formed only as the snapshot is read out, so a phase's sums are clocked only for a pair that holds a chip of 1 and at each pass's first pair, which clears them.
 * The slot allocator holds the slot map in flops and finds the first free slot every cycle. The user directory (single-port 64x64) holds each slot's header for the host.
 * The symbol collector takes one report a cycle from the partitions, round robin, into the symbol queue (two-port 256x32, written on ``clk`` and read on ``sym_clk``). The output stage sends each report as two 16-bit beats.
 * The APB slave (``pclk``) passes core accesses to ``clk`` by a request and acknowledge handshake.
@@ -128,7 +128,7 @@ Idle is input streaming, the detector running and no users. All eight lane clock
 The lane gates alone leave idle far above that, so every unit that can wait has a clock gate of its own, always the kit's gate wrapper:
 
 * Partition: each sequencer with its context bank, the loop filter, the formatter, the handoff queue, the ring write bus of the input register, and the record fields of the input register together with the host request and the boundary responses.
-* Top: the allocator, the register block, the directory's write registers, the record ports with their handoff queues, the core side of the APB slave, both sides of the symbol queue, the broadcast's word and stage registers, and the detector's snapshot, scan stages, holdoff counters and reports.
+* Top: the allocator, the register block, the directory's write registers, the record ports with their handoff queues, the core side of the APB slave, both sides of the symbol queue, the broadcast's word and stage registers, and the detector's sample pairs, window totals, per-phase sums, snapshot, scan stages, holdoff counters and reports.
 
 Each enable is high whenever a register behind its gate could change, so a gate never changes what a register holds when it is read. Every gate also opens in reset, so that flops with a reset value see clock edges there, and in test mode for scan. Beside the gates the sequencer fetches only live records, and registers that are read only with a valid bit load only with it.
 

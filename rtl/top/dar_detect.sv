@@ -84,68 +84,155 @@ module dar_detect
     .rdata (read_data)
   );
 
-  // CHIP LOOKUP
-  logic [31:0] word;
-  logic [7:0]  chips;
-  logic        acc_load;
-  logic        acc_first;
-  logic [6:0]  chip_base;
+  // PASS STAGE
+  logic [6:0] chip_base;
+  logic       acc_load;
+  logic       acc_first;
 
   assign chip_base = {2'b00, issue_index} + {2'b00, issue_group, 3'b000};
 
-  always_ff @(posedge clk) begin
-    word <= read_data;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chips <= '0;
       acc_load <= 1'b0;
       acc_first <= 1'b0;
     end else begin
       acc_load <= issue_valid;
       acc_first <= issue_valid && (issue_index == 5'd0);
-      for (int k = 0; k < 8; k++) begin
-        chips[k] <= PREAMBLE[5'(chip_base + 7'(k))];
-      end
+    end
+  end
+
+  // SAMPLE PAIRS
+  // Samples are taken in pairs, an even one and the odd one after it, so
+  // that the sums below are clocked every second cycle at most. The pair
+  // registers hold for two cycles and the adders behind them switch once.
+  logic        early_load;
+  logic        pair_capture;
+  logic        early_clk;
+  logic        pair_clk;
+  logic [31:0] early;
+  logic [1:0][31:0] pair_word;      // [0] even sample, [1] odd sample
+  logic [7:0][1:0]  pair_chips;     // [k][0] even chip, [k][1] odd chip
+  logic        pair_first;
+  logic        pair_load;
+
+  assign early_load = issue_valid && !issue_index[0];
+  assign pair_capture = issue_valid && issue_index[0];
+
+  dar_clk_gate u_early_gate (
+    .clk     (clk),
+    .en      (early_load),
+    .test_en (test_mode),
+    .gclk    (early_clk)
+  );
+
+  dar_clk_gate u_pair_gate (
+    .clk     (clk),
+    .en      (pair_capture),
+    .test_en (test_mode),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    early <= read_data;
+  end
+
+  always_ff @(posedge pair_clk) begin
+    pair_word <= {read_data, early};
+    pair_first <= (issue_index == 5'd1);
+    for (int k = 0; k < 8; k++) begin
+      pair_chips[k][0] <= PREAMBLE[5'(chip_base + 7'(k) - 7'd1)];
+      pair_chips[k][1] <= PREAMBLE[5'(chip_base + 7'(k))];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_load <= 1'b0;
+    end else begin
+      pair_load <= pair_capture;
     end
   end
 
   // CORRELATION
-  // acc[k][s][c]: phase 8g+k, sub-band 2q+s, c = 0 for I and 1 for Q
-  logic [7:0][1:0][1:0][13:0] acc;
+  // With chip b = 0 for +1 and 1 for -1, C = S - 2A, where S sums every
+  // sample of the window and A only those under a chip of 1. A phase's A
+  // is clocked only for a pair with a chip of 1, or to clear it at the
+  // first pair of a pass. Each pass takes every chip once, so A sums the 15
+  // samples under the 15 chips of 1 in PREAMBLE and S sums 32, and 12 and
+  // 13 bits hold them exactly. Wider sums are needed if PREAMBLE changes.
+  // part[k][s][c]: A of phase 8g+k, sub-band 2q+s, c = 0 for I and 1 for Q
+  logic [7:0][1:0][1:0][11:0] part;
+  logic [1:0][1:0][12:0]      total;
+  logic [1:0][1:0][7:0]       even_sample;
+  logic [1:0][1:0][7:0]       odd_sample;
+  logic [1:0][1:0][8:0]       pair_sum;
+  logic [7:0][1:0][1:0][8:0]  part_step;
+  logic [7:0]                 part_load;
+  logic [7:0]                 part_clk;
+  logic                       total_clk;
   logic [1:0] acc_pair;
   logic [1:0] acc_group;
   logic [7:0] acc_start;
   logic       acc_ready;
-  logic       acc_done;              // acc holds a whole pass
-
-  logic [7:0][1:0][1:0][13:0] acc_next;
-  logic [1:0][1:0][13:0]      sample;
+  logic       acc_done;              // part and total hold a whole pass
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int c = 0; c < 2; c++) begin
-        sample[s][c] = {{6{word[16 * s + 8 * c + 7]}}, word[16 * s + 8 * c +: 8]};
+        even_sample[s][c] = pair_word[0][16 * s + 8 * c +: 8];
+        odd_sample[s][c] = pair_word[1][16 * s + 8 * c +: 8];
+        pair_sum[s][c] = {even_sample[s][c][7], even_sample[s][c]} + {odd_sample[s][c][7], odd_sample[s][c]};
       end
     end
     for (int k = 0; k < 8; k++) begin
+      part_load[k] = pair_load && (pair_first || pair_chips[k] != 2'b00);
       for (int s = 0; s < 2; s++) begin
         for (int c = 0; c < 2; c++) begin
-          if (acc_first) begin
-            acc_next[k][s][c] = chips[k] ? -sample[s][c] : sample[s][c];
-          end else begin
-            acc_next[k][s][c] = chips[k] ? acc[k][s][c] - sample[s][c] : acc[k][s][c] + sample[s][c];
-          end
+          case (pair_chips[k])
+            2'b01:   part_step[k][s][c] = {even_sample[s][c][7], even_sample[s][c]};
+            2'b10:   part_step[k][s][c] = {odd_sample[s][c][7], odd_sample[s][c]};
+            2'b11:   part_step[k][s][c] = pair_sum[s][c];
+            default: part_step[k][s][c] = '0;
+          endcase
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_load) begin
-      acc <= acc_next;
+  dar_clk_gate u_total_gate (
+    .clk     (clk),
+    .en      (pair_load),
+    .test_en (test_mode),
+    .gclk    (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 2; c++) begin
+        total[s][c] <= (pair_first ? 13'd0 : total[s][c]) + {{4{pair_sum[s][c][8]}}, pair_sum[s][c]};
+      end
     end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_part
+    dar_clk_gate u_gate (
+      .clk     (clk),
+      .en      (part_load[k]),
+      .test_en (test_mode),
+      .gclk    (part_clk[k])
+    );
+
+    logic [1:0][1:0][11:0] sum;
+
+    always_ff @(posedge part_clk[k]) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < 2; c++) begin
+          sum[s][c] <= (pair_first ? 12'd0 : sum[s][c]) + {{3{part_step[k][s][c][8]}}, part_step[k][s][c]};
+        end
+      end
+    end
+
+    assign part[k] = sum;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,7 +253,8 @@ module dar_detect
 
   // SNAPSHOT
   // The sums are copied out as the next pass starts and read out one phase per cycle.
-  logic [7:0][1:0][1:0][13:0] snap;
+  logic [7:0][1:0][1:0][11:0] snap_part;
+  logic [1:0][1:0][12:0]      snap_total;
   logic [1:0] snap_pair;
   logic [1:0] snap_group;
   logic [7:0] snap_start;
@@ -202,7 +290,8 @@ module dar_detect
   );
 
   always_ff @(posedge snap_clk) begin
-    snap <= acc;
+    snap_part <= part;
+    snap_total <= total;
   end
 
   always_ff @(posedge scan_clk or negedge rst_n) begin
@@ -229,14 +318,19 @@ module dar_detect
   end
 
   // MAGNITUDE
-  logic [1:0][1:0][13:0] phase_sums;
-  logic [2:0]       abs_phase;
-  logic [1:0][13:0] abs_i;
-  logic [1:0][13:0] abs_q;
-  logic [1:0]       neg_i;
-  logic [1:0]       neg_q;
-  logic [1:0]       zero_i;
-  logic [1:0]       zero_q;
+  // Both S - 2A and 2A - S are formed, and the sign of the first picks the
+  // magnitude, so that no negation follows the subtraction.
+  logic [2:0]            abs_phase;
+  logic [1:0][1:0][12:0] twice;
+  logic [1:0][1:0][13:0] corr;
+  logic [1:0][1:0][13:0] corr_neg;
+  logic [1:0][1:0]       corr_zero;
+  logic [1:0][13:0]      abs_i;
+  logic [1:0][13:0]      abs_q;
+  logic [1:0]            neg_i;
+  logic [1:0]            neg_q;
+  logic [1:0]            zero_i;
+  logic [1:0]            zero_q;
 
   always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,16 +342,25 @@ module dar_detect
     end
   end
 
-  assign phase_sums = snap[scan_phase];
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 2; c++) begin
+        twice[s][c] = {snap_part[scan_phase][s][c], 1'b0};
+        corr[s][c] = {snap_total[s][c][12], snap_total[s][c]} - {twice[s][c][12], twice[s][c]};
+        corr_neg[s][c] = {twice[s][c][12], twice[s][c]} - {snap_total[s][c][12], snap_total[s][c]};
+        corr_zero[s][c] = (snap_total[s][c] == twice[s][c]);
+      end
+    end
+  end
 
   always_ff @(posedge scan_clk) begin
     for (int s = 0; s < 2; s++) begin
-      abs_i[s] <= phase_sums[s][0][13] ? -phase_sums[s][0] : phase_sums[s][0];
-      abs_q[s] <= phase_sums[s][1][13] ? -phase_sums[s][1] : phase_sums[s][1];
-      neg_i[s] <= phase_sums[s][0][13];
-      neg_q[s] <= phase_sums[s][1][13];
-      zero_i[s] <= (phase_sums[s][0] == 14'd0);
-      zero_q[s] <= (phase_sums[s][1] == 14'd0);
+      abs_i[s] <= corr[s][0][13] ? corr_neg[s][0] : corr[s][0];
+      abs_q[s] <= corr[s][1][13] ? corr_neg[s][1] : corr[s][1];
+      neg_i[s] <= corr[s][0][13];
+      neg_q[s] <= corr[s][1][13];
+      zero_i[s] <= corr_zero[s][0];
+      zero_q[s] <= corr_zero[s][1];
     end
   end
 
