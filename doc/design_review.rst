@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below was shown by a failing case, and the plan was changed as stated. The last column names the test or run that covers the fix.
 
-R11 to R16 come from a second reading of the plan and the requirements, and R17 from the first idle power measurement. Each was turned into a directed test and run on the design as built. Those that held only for the plan say so, and their tests stay in.
+R11 to R16 come from a second reading of the plan and the requirements, and R17 from the first idle power measurement. R18 is the detector's rework for idle power, and R19 to R21 come from its review, which ran the old and the new detector in lockstep on full-scale, zero and random samples and planted nine faults in the new one. Each was turned into a directed test and run on the design as built. Those that held only for the plan say so, and their tests stay in.
 
 The ``preamble_once`` run also showed a fault of the RTL rather than the plan. The top granted a partition again in the cycle after a take, on a ``pq_valid`` that still showed the report just taken, and acknowledged the next report one cycle before it appeared, so that report was lost without a count. The top now waits two cycles, as the interface document states, and testbench run ``report_collection`` covers it.
 
@@ -101,3 +101,23 @@ The ``preamble_once`` run also showed a fault of the RTL rather than the plan. T
      - high
      - A clock gate through the kit's wrapper for every unit that can wait, open whenever one of its registers could change, in reset and in test mode. The sequencer fetches only live records, and data registers load only with their valid bits. The limit is still missed at 26.6%, which is listed as pending.
      - own idle power check on the routed layouts; every testbench run with the same port trace as before the change; partition equivalence and scan shift
+   * - R18
+     - The detector's 448 correlation sums were clocked every cycle. In the estimate on the synthesized netlists they drew 3.2 mW of idle's 11.1 mW, almost all of it in their clock pins.
+     - high
+     - The correlator takes the samples in pairs and keeps the window's total and, for each phase, the sum of the samples under a chip of 1. The correlation is the total less twice that sum, formed as the snapshot is read. A phase's sums are clocked only for a pair that holds a chip of 1 and at a pass's first pair, so the detector's flops load about 38% as often. Reports are unchanged in content and cycle.
+     - review's lockstep run against the previous detector (no difference in reports, snapshots or magnitudes); testbench runs ``arrivals`` and ``preamble_once``; ``make unit-detect``; own idle power check
+   * - R19
+     - The window total (13 bits) and the phase sums (12 bits) reach their ranges only on full-scale windows, which no test drove. A total one bit narrower passed every testbench run.
+     - medium
+     - The detector's unit testbench adds windows of DC at -128 and at +127 with every pass reported. The narrower total then fails on 20 reports and a phase sum one bit narrower on 4.
+     - ``make unit-detect`` (full-scale phase)
+   * - R20
+     - The widths hold only while ``PREAMBLE`` has at most 16 ones. With 17, a window of -128 overflows the phase sum.
+     - low
+     - None needed. ``PREAMBLE`` is fixed by the specification and has 15 ones.
+     - ``make unit-detect`` (full-scale phase), which fails on an overflowing phase sum
+   * - R21
+     - A pass's first pair left out of every sum passed both top-level runs of the detector and was caught only by its unit testbench, which no make target ran.
+     - low
+     - The unit testbench runs in CI and in the own checks.
+     - ``make unit-detect``

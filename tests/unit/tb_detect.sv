@@ -26,6 +26,7 @@ module tb_detect;
   int          pair;
   int          beat_gap;
   int          noise;
+  int          offset;                   // added to every I and Q sample
   int          amplitude [8];
   real         carrier [8];
   int          preamble_start [8];
@@ -164,8 +165,8 @@ module tb_detect;
           int i;
           int q;
           band = 2 * pair + s;
-          i = $urandom_range(2 * noise) - noise;
-          q = $urandom_range(2 * noise) - noise;
+          i = $urandom_range(2 * noise) - noise + offset;
+          q = $urandom_range(2 * noise) - noise + offset;
           if (preamble_start[band] >= 0 && time_abs >= preamble_start[band] && time_abs < preamble_start[band] + 128) begin
             int sign;
             sign = PREAMBLE[(time_abs - preamble_start[band]) % 32] ? -1 : 1;
@@ -248,6 +249,17 @@ module tb_detect;
     holdoff = 10'd5;
     run_samples(400);
     $display("noise: %0d reports", reports);
+
+    // full scale: DC at each limit, so every window sum and phase sum reaches its extreme
+    noise = 0;
+    threshold = 14'd0;
+    holdoff = 10'd0;
+    offset = -128;
+    run_samples(200);
+    offset = 127;
+    run_samples(200);
+    offset = 0;
+    $display("full scale: %0d reports", reports);
 
     // detector disabled
     enable = 1'b0;
