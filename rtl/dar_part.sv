@@ -63,6 +63,30 @@ module dar_part (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_valid_q <= 1'b0;
+    end else begin
+      bc_valid_q <= bc_valid;
+    end
+  end
+
+  // The lane enables, live flags, valid bits and ready stay level for long
+  // stretches, so their registers take a clock only in a cycle where one of
+  // them changes.
+  logic level_clk;
+  logic level_en;
+
+  assign level_en = {lane_en, rec_live, rec_wr_valid, rec_rd_valid, rec_req_valid, pq_ready}
+                    != {lane_en_q, rec_live_q, rec_wr_valid_q, rec_rd_valid_q, rec_req_valid_q, pq_ready_q}
+                    || !rst_n;
+
+  dar_clk_gate u_level_gate (
+    .clk     (clk),
+    .en      (level_en),
+    .test_en (test_mode),
+    .gclk    (level_clk)
+  );
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane_en_q <= '0;
       rec_live_q <= '0;
       rec_wr_valid_q <= 1'b0;
@@ -70,7 +94,6 @@ module dar_part (
       rec_req_valid_q <= 1'b0;
       pq_ready_q <= 1'b0;
     end else begin
-      bc_valid_q <= bc_valid;
       lane_en_q <= lane_en;
       rec_live_q <= rec_live;
       rec_wr_valid_q <= rec_wr_valid;
