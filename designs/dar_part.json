@@ -65,8 +65,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=arrivals",
-      "+test=link",
-      "+test=regs",
+      "+test=link,handoff_lanes,handoff_burst +watchdog_us=900",
+      "+test=regs,directory +sample_window",
       "+test=spreading",
       "+test=workload_release +seed=3 +sample_gap=50 +watchdog_us=600",
       "+test=slot_reuse,staged_free +watchdog_us=900",

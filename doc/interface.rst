@@ -48,6 +48,8 @@ Bits            Content
 31:24           Q of sub-band ``2p+1``
 ==============  ======================
 
+The bus is taken on the rising edge of ``smp_clk``. It holds a beat for at least 1.0 ns after a rising edge and carries the next beat from 8.8 ns after it, and it is undefined in between. The receiver uses no falling edge of ``smp_clk``, whose high phase may last from 40% to 60% of the period.
+
 Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS``, and a frame bit sets the pair count to 0 at that beat. The first beats after reset count as slips until the first frame bit.
 
 Every beat is written, as a ring word, to the sample rings of all eight lanes and to the preamble history. The word address is ``{T[7:0], p[1:0]}``, where ``T`` is the sample time index. ``T`` starts at 0 after reset and increments on every beat that follows a beat of pair 3. A frame bit on another pair sets the pair to 0 without incrementing ``T``.

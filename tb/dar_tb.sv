@@ -628,11 +628,29 @@ module dar_tb;
   // It can be stopped, or held low for a few extra clk cycles, always in its low phase.
   bit sample_clock_stopped = 1'b0;
   int sample_clock_hold = 0;       // extra clk cycles of the next low phase
+  bit sample_clock_high = 1'b0;    // the clk cycle after a rising edge
+  bit sample_window = 1'b0;        // bus driven only inside its valid window, smp_clk high for 40%
 
   always @(posedge clk) begin
     #(period_ns / 3.0);
-    if (smp_clk || !(sample_clock_stopped || sample_clock_hold > 0)) smp_clk = ~smp_clk;
-    else if (sample_clock_hold > 0) sample_clock_hold--;
+    if (sample_clock_high) begin
+      smp_clk = 1'b0;
+      sample_clock_high = 1'b0;
+    end else if (!(sample_clock_stopped || sample_clock_hold > 0)) begin
+      smp_clk = 1'b1;
+      sample_clock_high = 1'b1;
+    end else if (sample_clock_hold > 0) begin
+      sample_clock_hold--;
+    end
+  end
+
+  // A short high phase puts the falling edge where the bus is not yet valid, so only the rising edge may
+  // take a beat.
+  always @(posedge smp_clk) begin
+    if (sample_window) begin
+      #(0.8 * period_ns);
+      smp_clk = 1'b0;
+    end
   end
 
   initial begin
@@ -648,9 +666,22 @@ module dar_tb;
   bit slip_frame = 1'b0;           // put the next frame bit on pair 2
   bit withhold_frame = 1'b0;       // no frame bits at all
 
-  always @(negedge smp_clk) begin
+  // The bus holds its beat for 1.0 ns after a rising edge of smp_clk and carries the next one from 8.8 ns on.
+  // Between the two it carries the complement of the old beat in a window run, and the old beat otherwise.
+  localparam real SAMPLE_HOLD_NS = 1.0;
+  localparam real SAMPLE_VALID_NS = 8.8;
+
+  always @(posedge smp_clk) begin
     automatic int pair = beat % 4;
     automatic int time_index = beat / 4;
+    if (sample_window) begin
+      #(SAMPLE_HOLD_NS);
+      smp_frame = !smp_frame;
+      smp_data = ~smp_data;
+      #(SAMPLE_VALID_NS - SAMPLE_HOLD_NS);
+    end else begin
+      #(SAMPLE_VALID_NS);
+    end
     if (time_index >= stream.end_index) begin
       fail("sample stream ran past the test's part of the buffer");
       finish_bench();
@@ -674,6 +705,7 @@ module dar_tb;
   int gaps = 0;
 
   initial begin
+    sample_window = $test$plusargs("sample_window");
     void'($value$plusargs("sample_gap=%d", gap_spacing));
     if (gap_spacing > 0) begin
       forever begin
@@ -1832,6 +1864,105 @@ module dar_tb;
     end
   endtask
 
+  // DIRECTORY
+  // Every entry reads zero after the clear that follows a core reset, whatever the memory held, and then
+  // keeps the last header that a record write to word 0 gave it. A second clear would wipe them again.
+  task automatic test_directory();
+    bit [63:0] entry;
+    bit [63:0] headers[64];
+    start_up();
+    for (int slot = 0; slot < 64; slot++) begin
+      directory_read(slot, entry);
+      check(entry == 0, $sformatf("directory of slot %0d reads 0x%016h after the clear", slot, entry));
+    end
+
+    for (int slot = 0; slot < 64; slot++) begin
+      headers[slot] = {36'd0, 28'(stream.random_word())};
+      record_write(slot, 0, headers[slot]);
+    end
+    for (int slot = 0; slot < 64; slot++) begin
+      directory_read(slot, entry);
+      check(entry == headers[slot], $sformatf("directory of slot %0d reads 0x%016h, expected 0x%016h", slot, entry,
+                                              headers[slot]));
+    end
+    finish_checks();
+  endtask
+
+  // HANDOFFS BETWEEN LANES
+  // User 0 moves through record 0 of lanes in every partition, so its lag stays put, and each partition
+  // takes handoffs from both lanes of the others. Every other slot stays staged, the one just left
+  // included.
+  task automatic test_handoff_lanes();
+    int targets[$] = '{8, 24, 0, 40, 8, 56, 0, 16, 8, 32, 0, 48, 8};
+    int source = 0;
+    int slot;
+    bit valid;
+    start_up();
+    plan_users(1, stream.now_index + 80, 20, 0);
+    start_planned_users(1, 4);
+    for (int k = 1; k < 64; k++) command(CMD_RESERVE, 0);
+    wait_reports(2, 1200);
+
+    foreach (targets[k]) begin
+      hand_over(source, targets[k]);
+      reserve(slot, valid);
+      check(valid && slot == source, $sformatf("staging reserve gave slot %0d, expected %0d", slot, source));
+      source = targets[k];
+    end
+    finish_checks();
+  endtask
+
+  // HANDOFFS AT ONCE
+  // Users in record 0 of lane 0 of partitions 0 to 2 hand over at the end of the same block, so that the top
+  // sends each handoff right behind the one before. Every user stays in record 0, so its lag stays put.
+  task automatic test_handoff_burst();
+    int sources[3] = '{0, 16, 32};
+    int rounds[$][3] = '{'{24, 40, 8}, '{0, 16, 32}, '{24, 56, 8}};
+    user_track user;
+    int slot;
+    bit valid;
+    start_up();
+    plan_users(3, stream.now_index + 400, 20, 0);
+    for (int k = 0; k < 64; k++) command(CMD_RESERVE, 0);
+    foreach (sources[u])
+      start_host_user($sformatf("user %0d", u), sources[u], plan_band[u], plan_start[u], plan_code[u], plan_select[u],
+                      plan_octant[u], 4, user);
+    wait_reports(2, 1800);
+
+    foreach (rounds[r]) begin
+      int matched[3];
+      foreach (sources[u]) begin
+        bit [63:0] words[3];
+        int target = rounds[r][u];
+        expect_slot_state(target, SLOT_STAGED, "reserved slot");
+        words[0] = make_header(plan_band[u], 0, 0, 0, plan_code[u], 0);
+        words[1] = 64'd0;
+        words[2] = {32'd0, 7'd0, CODE_NOMINAL};
+        foreach (words[word]) record_write(target, word, words[word]);
+      end
+      wait_block(1);
+      foreach (sources[u]) begin
+        int target = rounds[r][u];
+        command(CMD_RELOAD, sources[u], 64 + target);
+        scoreboard.add_event(scoreboard.users[u], EVENT_HANDOFF, target,
+                             make_header(plan_band[u], 0, 0, 0, plan_code[u], 0), 64'd0,
+                             {32'd0, 7'd0, CODE_NOMINAL}, $realtime);
+        matched[u] = scoreboard.users[u].matched;
+      end
+      foreach (sources[u]) begin
+        wait_user(scoreboard.users[u], matched[u] + 2, stream.now_index + 600);
+        check(scoreboard.users[u].last_slot == rounds[r][u],
+              $sformatf("user %0d does not report from slot %0d", u, rounds[r][u]));
+        expect_slot_state(rounds[r][u], SLOT_LIVE, "slot after taking a handoff");
+        reserve(slot, valid);
+        check(valid && slot inside {sources[0], sources[1], sources[2]},
+              $sformatf("staging reserve gave slot %0d", slot));
+      end
+      foreach (sources[u]) sources[u] = rounds[r][u];
+    end
+    finish_checks();
+  endtask
+
   // A NEW USER IN A REUSED SLOT
   // Slot 5 is released by a null link after its user has run long enough for the loop filter to leave rate
   // words of its own. An arrival then claims slot 5, and its user must start from its header alone.
@@ -2222,6 +2353,9 @@ module dar_tb;
       "preamble_once": test_preamble_once();
       "staged_free": test_staged_free();
       "report_collection": test_report_collection();
+      "directory": test_directory();
+      "handoff_lanes": test_handoff_lanes();
+      "handoff_burst": test_handoff_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
