@@ -50,13 +50,17 @@ ci: bench unit-part unit-part-cases unit-detect early-part equiv-part early-top 
 OWN_CHECKS := compare unit-part unit-part-cases unit-part-netlist unit-detect reset-check reset-check-netlist scan-check flat-timing \
     power-check ir-check pad-order-check part-floorplan-check
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
 signoff: part-final top-final top-fill
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; status=1; }; \
 	done; \
-	signoff run signoff/dar_part.toml || status=1; \
-	signoff run signoff/dar_top.toml || status=1; \
+	signoff run signoff/dar_part.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/dar_top.toml $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 .PHONY: signoff
