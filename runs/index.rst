@@ -106,3 +106,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - 41,336 cells, 29 checks passed, port skew 1.2024 ns
+   * - ``top_partition_markers``
+     - top
+     - DRC on clips
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 34 uncounted markers inside the partitions, none in the merged GDS

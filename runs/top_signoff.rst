@@ -62,4 +62,4 @@ IR drop, static                        0.81%
 DRC markers counted                    0 (2,001 bond pad markers inside the kit's black boxes, not counted)
 =====================================  ===================================
 
-The kit's extra DRC rules were not run, as the configuration states for a die of this size. Inside the partitions' outlines the run also found 34 Metal2 and Metal3 markers, which it did not count, since the partition is a black box covered by its own passing run.
+The kit's extra DRC rules were not run, as the configuration states for a die of this size. Inside the partitions' outlines the run also found 34 Metal2 and Metal3 markers, which it did not count, since the partition is a black box covered by its own passing run. None of them is in the merged GDS, as the record "Markers inside the partitions at the top's DRC" shows.
