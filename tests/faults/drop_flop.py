@@ -1,6 +1,7 @@
-import os
 import re
 from pathlib import Path
+
+from damage import rewrite
 
 netlist = Path("build/synth/sky130/dar_part/netlist.v")
 text = netlist.read_text()
@@ -11,6 +12,4 @@ if not match:
     raise SystemExit(f"{netlist}: no sky130_fd_sc_hd__dfxtp_1")
 print(f"{netlist}: removed {match.group(1)}")
 
-new = netlist.with_name(netlist.name + ".new")
-new.write_text(text[:match.start()] + text[match.end():])
-os.replace(new, netlist)
+rewrite(netlist, text[:match.start()] + text[match.end():])

@@ -1,6 +1,7 @@
-import os
 import re
 from pathlib import Path
+
+from damage import rewrite
 
 report = Path("build/power/idle_power.rpt")
 text = report.read_text()
@@ -11,6 +12,4 @@ if not match:
     raise SystemExit(f"{report}: no Total row")
 print(f"{report}: Total row removed")
 
-new = report.with_name(report.name + ".new")
-new.write_text(text[:match.start()] + text[match.end():])
-os.replace(new, report)
+rewrite(report, text[:match.start()] + text[match.end():])

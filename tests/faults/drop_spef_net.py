@@ -1,6 +1,7 @@
-import os
 import re
 from pathlib import Path
+
+from damage import rewrite
 
 spef = Path("build/dar_top/final.spef")
 text = spef.read_text()
@@ -14,6 +15,4 @@ else:
     raise SystemExit(f"{spef}: no driven and loaded net")
 
 print(f"{spef}: dropped {block.splitlines()[0]}")
-new = spef.with_name(spef.name + ".new")
-new.write_text(text[:match.start()] + text[match.end():])
-os.replace(new, spef)
+rewrite(spef, text[:match.start()] + text[match.end():])

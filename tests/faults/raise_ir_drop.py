@@ -1,6 +1,7 @@
-import os
 import re
 from pathlib import Path
+
+from damage import rewrite
 
 log = Path("build/power/ir/u_part2.log")
 text = log.read_text()
@@ -11,6 +12,4 @@ if not match:
     raise SystemExit(f"{log}: no VSS drop")
 print(f"{log}: VSS worst drop from {match.group(1)} to 1.32e-02 V")
 
-new = log.with_name(log.name + ".new")
-new.write_text(text[:match.start(1)] + "1.32e-02" + text[match.end(1):])
-os.replace(new, log)
+rewrite(log, text[:match.start(1)] + "1.32e-02" + text[match.end(1):])

@@ -1,6 +1,7 @@
-import os
 import re
 from pathlib import Path
+
+from damage import rewrite
 
 ROTATED = {"N": "S", "S": "N", "E": "W", "W": "E", "FN": "FS", "FS": "FN", "FE": "FW", "FW": "FE"}
 
@@ -13,6 +14,4 @@ if not match:
     raise SystemExit(f"{placed}: no fixed SRAM")
 print(f"{placed}: {match.group(0).split()[1]} from {match.group(2)} to {ROTATED[match.group(2)]}")
 
-new = placed.with_name(placed.name + ".new")
-new.write_text(text[:match.start(2)] + ROTATED[match.group(2)] + text[match.end(2):])
-os.replace(new, placed)
+rewrite(placed, text[:match.start(2)] + ROTATED[match.group(2)] + text[match.end(2):])

@@ -1,6 +1,7 @@
-import os
 import re
 from pathlib import Path
+
+from damage import rewrite
 
 netlist = Path("build/dar_part/final.v")
 chains = Path("build/dar_part/scan_chains.tsv")
@@ -30,6 +31,4 @@ source = scan_input(text, before[2]).group(1)
 target = scan_input(text, after[2])
 print(f"{netlist}: {after[2]} shifts from {source.strip()}, past {before[2]}")
 
-new = netlist.with_name(netlist.name + ".new")
-new.write_text(text[:target.start(1)] + source + text[target.end(1):])
-os.replace(new, netlist)
+rewrite(netlist, text[:target.start(1)] + source + text[target.end(1):])

@@ -1,6 +1,7 @@
-import os
 import re
 from pathlib import Path
+
+from damage import rewrite
 
 netlist = Path("build/synth/ihp/dar_top/netlist.v")
 text = netlist.read_text()
@@ -11,6 +12,4 @@ if not match:
     raise SystemExit(f"{netlist}: no reset on u_ctrl.u_apb.pslverr")
 print(f"{netlist}: RESET_B of u_ctrl.u_apb.pslverr from {match.group(1).strip()} to 1'b1")
 
-new = netlist.with_name(netlist.name + ".new")
-new.write_text(text[:match.start(1)] + "1'b1" + text[match.end(1):])
-os.replace(new, netlist)
+rewrite(netlist, text[:match.start(1)] + "1'b1" + text[match.end(1):])
