@@ -130,7 +130,7 @@ The lane gates alone leave idle far above that, so every unit that can wait has 
 * Partition: each sequencer with its context bank, the loop filter, the formatter, the handoff queue, the ring write bus of the input register, the level inputs of the input register (lane enables, live flags, valid bits and ready), which take a clock only when one of them changes, and the record fields of the input register together with the host request and the boundary responses.
 * Top: the allocator, the register block, the directory's write registers, the record ports with their handoff queues, the core side of the APB slave, both sides of the symbol queue, the broadcast's word and stage registers, and the detector's sample pairs, window totals, per-phase sums, snapshot, scan stages, holdoff counters and reports.
 
-Each enable is high whenever a register behind its gate could change, so a gate never changes what a register holds when it is read. Every gate also opens in reset, so that flops with a reset value see clock edges there, and in test mode for scan. Beside the gates the sequencer fetches only live records, and registers that are read only with a valid bit load only with it.
+Each enable is high whenever a register behind its gate could change, so a gate never changes what a register holds when it is read. Every gate in front of flops with a reset value also opens in reset, so that they see clock edges there, and every gate opens in test mode for scan. The gates of the detector's sums and snapshot, whose flops have no reset, stay closed in reset. Beside the gates the sequencer fetches only live records, and registers that are read only with a valid bit load only with it.
 
 Static IR drop is 3% per rail in all. Because the drops of the two levels add, we split it as 2.0% for the top (pads through the core ring and TopMetal2 to the partition pins) and 1.0% for the partition (its pins to its cells).
 
