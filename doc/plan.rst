@@ -81,18 +81,18 @@ Sizes
 
 Each lane's state is mostly its records: 512 bits in the fetch buffer, the working registers and the write-back buffer each. The sums take ``2 x 18 x TAPS`` bits, and one tap costs about 120 cells with its adders. We derive the outline from the post-scan netlist of the first synthesis, as recorded in the runs table.
 
-The top's own logic came out far above the requirements' estimate of 13,000 cells. Its synthesized netlist holds 23,627 cells besides the macros and the partitions, and most of the excess is the control block. Its record ports hold a two-entry queue of 128-bit handoff states for each partition (1,024 flops) and the boundary registers toward all four partitions. We plan the top at that size. Synthesizing each unit alone at the core period (``make unit-sizes``) splits it as follows:
+The top's own logic came out far above the requirements' estimate of 13,000 cells. Its synthesized netlist holds 22,164 cells besides the macros and the partitions, and most of the excess is the control block. Its record ports hold a two-entry queue of 128-bit handoff states for each partition (1,024 flops) and the boundary registers toward all four partitions. We plan the top at that size. Synthesizing each unit alone at the core period (``make unit-sizes``) splits it as follows:
 
 ==========================================================  ======
 Unit                                                        Cells
 ==========================================================  ======
 Control block with record ports and handoff queues          13,114
-Detector                                                    7,420
+Detector                                                    6,369
 Capture and broadcast                                       1,636
 Symbol queue                                                564
 Clock and reset wrapper                                     17
-Buffers and boundary logic of the flat netlist              876
-Top, synthesized                                            23,627
+Buffers and boundary logic of the flat netlist              464
+Top, synthesized                                            22,164
 Pads (signal and supply cells, not counted above)           174
 ==========================================================  ======
 
