@@ -115,3 +115,30 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - n/a
      - 0
      - 34 uncounted markers inside the partitions, none in the merged GDS
+   * - ``top_port_skew``
+     - top
+     - clocks and slack on copies, then an ECO stage
+     - +0.604
+     - 0
+     - +0.124
+     - 0
+     - n/a
+     - port skew met by the ECO, four tries dropped
+   * - ``idle_power_attempts``
+     - both
+     - power on the routed layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - idle 24.15% of the workload, from 26.6%
+   * - ``final_signoff``
+     - both
+     - whole sign-off from a clean clone
+     - +0.305 (top), +1.808 (part)
+     - 0
+     - +0.127 (top), +0.123 (part)
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` at both levels; idle power 24.15%
