@@ -1,7 +1,7 @@
 Final sign-off
 ==============
 
-This run is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 8590888, with ``build/`` a link to an empty folder. It synthesized both levels, took the partition and the top to GDS (the top through its ECO stage and its density fill), ran the project's own checks, and then ran the sign-off command on the partition and on the top, each renewing its figures in ``runs/signoff.csv``. The clone had no lock folder beside it, so both lock checks read N/A. ``signoff run --only lock`` passed for both levels in the working tree afterwards, with the lock files unchanged since that commit. After the run, the faults check alone passed again at commit 9319859, whose fault scripts share one helper (partition 3 of 3, top 6 of 6). The run took 2 hours and 35 minutes, of which the top's DRC took 87 minutes and its LVS 50.
+This run is one ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 8590888, with ``build/`` a link to an empty folder. It synthesized both levels, took the partition and the top to GDS (the top through its ECO stage and its density fill), ran the project's own checks, and then ran the sign-off command on the partition and on the top, each renewing its figures in ``runs/signoff.csv``. The clone had no lock folder beside it, so both lock checks read N/A. ``signoff run --only lock`` passed for both levels in the working tree afterwards, with the lock files unchanged since that commit. After the run, the faults check alone passed again at commit 9319859, whose fault scripts share one module (partition 3 of 3, top 6 of 6). The run took 2 hours and 35 minutes, of which the top's DRC took 87 minutes and its LVS 50.
 
 Partition
 ---------
