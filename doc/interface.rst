@@ -50,7 +50,7 @@ Bits            Content
 
 The bus is taken on the rising edge of ``smp_clk``. It holds a beat for at least 1.0 ns after a rising edge and carries the next beat from 8.8 ns after it, and it is undefined in between. The receiver uses no falling edge of ``smp_clk``, whose high phase may last from 40% to 60% of the period.
 
-Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS``, and a frame bit sets the pair count to 0 at that beat. The first beats after reset count as slips until the first frame bit.
+Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS``, and a frame bit sets the pair count to 0 at that beat. The pair count starts at 0 with the first beat after reset, so beats before the first frame bit are judged against that count. Every fourth of them adds a slip, and so does the first frame bit unless it falls where the count expects pair 0.
 
 Every beat is written, as a ring word, to the sample rings of all eight lanes and to the preamble history. The word address is ``{T[7:0], p[1:0]}``, where ``T`` is the sample time index. ``T`` starts at 0 after reset and increments on every beat that follows a beat of pair 3. A frame bit on another pair sets the pair to 0 without incrementing ``T``.
 
@@ -73,7 +73,7 @@ Bits     Symbol report field
 
 ``env(x) = |xI| + |xQ|``. ``E`` and ``L`` are the taps half a chip early and half a chip late.
 
-The output stage can send one report every two ``sym_clk`` cycles, 25.6 M reports/s. 64 users at the shortest symbol (64 chips at up to one chip per sample, so at least 64 samples) make at most 12.8 M reports/s, so the port is at most half loaded. Reports wait in the 256-entry symbol queue. A report that finds the queue full is dropped and counted in ``QUEUE_DROPS``.
+The output stage can send one report every two ``sym_clk`` cycles, 25.6 M reports/s. 64 users at the shortest symbol (64 chips at up to one chip per sample, so at least 64 samples) make at most 12.8 M reports/s, so the port is at most half loaded. Reports wait in the 256-entry symbol queue. The top takes at most one report per core cycle from the partitions, in round-robin order starting with the partition after the one last taken, so reports offered in the same cycle enter the queue one after another. A report that finds the queue full is dropped and counted in ``QUEUE_DROPS``. Fullness is judged against the read pointer as it stood one core cycle earlier, so a report can be dropped in the cycle in which an entry leaves.
 
 APB
 ~~~
@@ -82,7 +82,7 @@ APB3 with ``pready`` and ``pslverr``. Every access to a register in the core (``
 
 While the core is in reset (as seen through its synchronizer in the ``pclk`` domain), an access to a core register completes after one wait state with ``pslverr`` and has no effect. An access that is open when the core enters reset completes the same way. The core acts on a request only after it has seen the request line low following its own reset.
 
-A ``presetn`` reset alone clears the APB slave and ``SCRATCH``. An access that is open at that moment gets no response. Its write may or may not have taken effect in the core, and the order is free. A core access in the first two ``pclk`` cycles after ``presetn`` rises waits and then completes normally.
+A ``presetn`` reset alone clears the APB slave and ``SCRATCH``. An access that is open at that moment gets no response. Its effect in the core (a register write, a command, or the load of ``REC_LO``, ``REC_HI``, ``DIR_LO`` and ``DIR_HI`` by a record or directory read) may or may not take place, and the order is free. Once the core has taken the request, it completes the access and drops the response. A core access in the first two ``pclk`` cycles after ``presetn`` rises waits and then completes normally.
 
 After a core reset the directory is cleared over 64 cycles, and core accesses wait until that is done. Writes to read-only registers are ignored without ``pslverr``, and write-only registers read 0.
 
@@ -133,32 +133,43 @@ When requests meet:
 * A handoff whose link names a slot that is not staged frees the old slot, does nothing else and counts in ``LINK_ERRORS``. The linked slot turns live in the cycle that its first handed word is sent to its partition, and it is checked for the staged state in that cycle.
 * The allocator acts on a release or handoff report only while the slot has a reload outstanding. The mark is set when a ``CMD`` reload for the live slot is sent to its partition, and cleared when the allocator takes a report for the slot or the slot is freed by ``free``. A report for a slot without the mark frees nothing, sends no handed words and is not counted in ``LINK_ERRORS``. A report that reaches the allocator in the same cycle as ``free`` is taken.
 * A slot's bit on ``rec_live`` rises only in the cycle in which its arrival header, activation or first handoff word enters the top's boundary register toward its partition, so the partition sees the live bit and the word in the same cycle.
-* On a partition's record port an arrival header goes first, then a handoff word. Activations, host record accesses and boundary requests wait for a cycle in which the port carries neither.
-* A release or handoff and a claim in the same cycle: the claim is taken from the map before the release, so a slot freed in this cycle is claimed at the earliest in the next.
+* On a partition's record port an arrival header goes first, then a handoff word. Activations, host record accesses and boundary requests wait while an arrival header is sent to the partition or a handoff word is due for it, even one that an arrival holds back.
+* A release or handoff and a claim or reserve in the same cycle: the search is taken from the map before the release, so a slot freed in this cycle is claimed or reserved at the earliest in the next. The same holds for a slot freed by ``free``.
+* ``free`` of a free slot in the cycle in which an arrival claims it: the claim wins and the slot turns live.
+* Boundary reports from several partitions in the same cycle are all judged by the allocator in that cycle. Their handoffs wait in a two-entry queue per partition and are sent one at a time, from the lowest-numbered partition first.
+* ``free`` of the linked slot in the cycle in which its first handed word is sent: the free wins and the slot ends free. Both handed words are still written into its record, and ``LINK_ERRORS`` does not count. A ``free`` in the next cycle also frees the slot after the first word, and the second word is still written.
+* An activation of the linked slot before its first handed word is sent makes the link fail as above.
+* A ``CMD`` activate, reload or rewrite and a record access check the slot's state in every cycle until the record port grants them, and fail with ``pslverr`` as soon as the state does not allow them. A slot that changes state while the access waits (for example a free slot claimed by an arrival) therefore fails the access, and nothing is sent.
+* A ``CMD`` reload of a slot granted in the cycle in which the allocator takes the report of an earlier reload of the same slot has no effect: the earlier report frees the slot and clears the mark.
 * ``free`` on a live slot stops it at its next block: the lane serves a block only if the slot is live at the block's start.
 
 Records
 -------
 
-Each lane's context bank is a single-port 64x64 memory that holds eight records of eight 64-bit words. Word ``w`` of record ``r`` is at address ``{r, w}``. Each word has one writer.
+Each lane's context bank is a single-port 64x64 memory that holds eight records of eight 64-bit words. Word ``w`` of record ``r`` is at address ``{r, w}``. The table gives the writers of each word while its slot is live.
 
 =====  ============  ==============================================================
 Word   Writer        Content
 =====  ============  ==============================================================
 0      arrival,      header: [2:0] sub-band, [10:3] start time index, [15:11] code
-       host          phase, [18:16] carrier octant, [24:19] code index, [27:25]
-                     spreading select, [63:28] zero
+       lane (header  phase, [18:16] carrier octant, [24:19] code index, [27:25]
+       rewrite)      spreading select, [63:28] zero
 1      loop filter   [31:0] carrier rate, [63:32] carrier integrator (both signed)
 2      loop filter   [24:0] code rate, [31:25] zero, [63:32] code integrator (signed)
-3      lane          [31:0] carrier phase, [39:32] time index, [40] sums valid,
-                     [41] partial, [55:48] symbol count, others zero
-4      lane          [9:0] G1, [19:10] G2, [29:20] chip count, [53:30] code
-                     fraction, [54] previous chip, others zero
+3      handoff,      [31:0] carrier phase, [39:32] time index, [40] sums valid,
+       lane          [41] partial, [55:48] symbol count, others zero
+4      handoff,      [9:0] G1, [19:10] G2, [29:20] chip count, [53:30] code
+       lane          fraction, [54] previous chip, others zero
 5..7   lane          correlator sums: over ``{w7, w6, w5}``, tap ``k`` has I at bits
                      ``36k + 17 : 36k`` and Q at ``36k + 35 : 36k + 18`` (18 bits each)
 =====  ============  ==============================================================
 
-The spreading factor is ``SF = 64 << sel`` chips, with ``sel`` from 0 to 4 (5 to 7 act as 4). The host writes words of free or staged slots only. A record write to a live slot completes with ``pslverr``. The one change a host can make to a live record is the header rewrite, a boundary request.
+The spreading factor is ``SF = 64 << sel`` chips, with ``sel`` from 0 to 4 (5 to 7 act as 4). The host writes words of free or staged slots only. A record write to a live slot completes with ``pslverr``. The one change a host can make to a live record is the header rewrite, a boundary request. A record read is allowed in every state.
+
+When the host meets the partition's own writers:
+
+* A host write waits in the partition for an external cycle, and an arrival header or handoff word that enters the partition after it can still reach the bank first. If an arrival claims a free slot after a record write to it was granted, the order of the host's word and the arrival header in the bank is not defined, while the directory always ends with the arrival's header. The same holds for a host write to word 3 or 4 of a staged slot that a handoff then turns live. To avoid both, the host writes a record only while its slot is staged by the host's own reserve, and writes words 3 and 4 of a slot only before it names the slot in a link.
+* A record read of a live record returns the word as the bank holds it in the external cycle that serves the read, after the writes that the port serves ahead of it. Words read one at a time can therefore come from different blocks.
 
 Block schedule
 --------------
@@ -215,7 +226,7 @@ The partition's loop filter takes each dump, and each first serve of a fresh rec
 * ``ID' = ID + ed``, modulo ``2^32``
 * code rate ``CODE_NOMINAL + (ID' >>> 4) + 4 ed``, limited to ``2^23`` to ``2^24``
 
-Its writes reach the bank within one block, well before the record's next fetch seven blocks later.
+Its writes reach the bank within one block, well before the record's next fetch seven blocks later. They do not depend on the live bit, so the dump of a freed or released slot's last block still writes words 1 and 2. Because events are taken in order, these writes land before the loop filter's writes for the slot's next user.
 
 Boundary requests, handoff and release
 --------------------------------------
@@ -240,47 +251,54 @@ Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles
 
 The carrier octant ``o`` of ``(I, Q)``: with ``I > 0, Q >= 0``: ``Q < I ? 0 : 1``; with ``I <= 0, Q > 0``: ``-I < Q ? 2 : 3``; with ``I < 0, Q <= 0``: ``-Q < -I ? 4 : 5``; with ``I >= 0, Q < 0``: ``I < -Q ? 6 : 7``; and 0 for ``I = Q = 0``.
 
-A window that lies inside the preamble is tested for every phase within 64 sample times, so a preamble is reported at most 108 sample times (8.4 us) after its first sample reaches the pins. A window that only overlaps the preamble may also give a report. The header written into the claimed slot is the report with the code index set to the slot number and the spreading select from ``CTRL``.
+The detector reads ``CTRL[0]``, ``THRESHOLD`` and ``HOLDOFF`` in the cycle in which it judges a pass, so a write takes effect from the first judgement after it, which can be that of the pass in progress. Both sub-bands of a pass are judged in the same cycle, so the second report of a pass is sent even if ``CTRL[0]`` is cleared just after the first. A new ``HOLDOFF`` applies to holds that start after the write, and a running hold keeps its count.
+
+A window that lies inside the preamble is tested for every phase within 64 sample times, so a preamble is reported at most 108 sample times (8.4 us) after its first sample reaches the pins. A window that only overlaps the preamble may also give a report. The header written into the claimed slot is the report with the code index set to the slot number and the spreading select from ``CTRL`` as it stands in the cycle of the claim.
 
 An arrival's header reaches its bank within six core cycles of the report: claim and the top's boundary register in cycle 1, the partition's input register in cycle 2, and the bank write at the next external cycle, 3 or 4. A second report in the next cycle for the same bank lands at 4 or 5, since arrivals outrank every other external writer.
 
 APB registers
 -------------
 
-Addresses are byte offsets. Reserved bits read 0. "Core" registers answer through the handshake and fail with ``pslverr`` while the core is in reset.
+Addresses are byte offsets. Reserved bits read 0. "Core" registers answer through the handshake and fail with ``pslverr`` while the core is in reset. The reset values are those after ``presetn`` for the ``pclk`` registers and after ``rst_n`` for the core registers.
 
-=======  ==================  ====  ======  ===========================================================
-Offset   Name                Side  Access  Fields
-=======  ==================  ====  ======  ===========================================================
-0x000    ``ID``              pclk  RO      ``32'h44415231``
-0x004    ``SCRATCH``         pclk  RW      any value, reset 0
-0x008    ``CTRL``            core  RW      [0] detector enable, [3:1] spreading select for arrivals,
-                                           [8] arrival interrupt enable, [9] drop interrupt enable;
-                                           reset 0
-0x00C    ``STATUS``          core  RO      [6:0] free slots, [14:8] live slots
-0x010    ``THRESHOLD``       core  RW      [13:0] detection threshold, reset ``14'h3FFF``
-0x014    ``HOLDOFF``         core  RW      [9:0] sample times, reset 256; a hold below 160 acts as 160
-0x018    ``CMD``             core  WO      [2:0] command, [13:8] slot, [22:16] link, see below
-0x01C    ``RESULT``          core  RO      [6] valid, [5:0] slot: result of the last reserve
-0x020    ``REC_ADDR``        core  RW      [5:0] slot, [10:8] word
-0x024    ``REC_LO``          core  RW      data bits 31:0 of a record access
-0x028    ``REC_HI``          core  RW      data bits 63:32 of a record access
-0x02C    ``REC_CTRL``        core  WO      [0] 1: write ``REC_HI:REC_LO`` to the record word, 0: read it
-                                           into ``REC_HI:REC_LO``; completes once the word is written
-                                           or read
-0x030    ``DIR_ADDR``        core  RW      [5:0] slot; a write loads ``DIR_LO`` and ``DIR_HI``
-0x034    ``DIR_LO``          core  RO      directory entry bits 31:0
-0x038    ``DIR_HI``          core  RO      directory entry bits 63:32
-0x040    ``ARRIVALS``        core  RO      arrivals claimed, 16 bits, wraps
-0x044    ``ARRIVAL_DROPS``   core  RO      arrivals dropped, 16 bits, saturates
-0x048    ``QUEUE_DROPS``     core  RO      reports dropped, 16 bits, saturates
-0x04C    ``FRAME_SLIPS``     core  RO      16 bits, saturates
-0x050    ``LINK_ERRORS``     core  RO      16 bits, saturates
-0x054    ``IRQ_STATUS``      core  RW1C    [0] arrival, [1] drop (arrival or queue)
-0x060    ``SLOT_MAP0..3``    core  RO      16 slots each, 2 bits a slot (0 free, 1 staged, 2 live)
-=======  ==================  ====  ======  ===========================================================
+=======  ==================  ====  ======  ==========  =========================================================
+Offset   Name                Side  Access  Reset       Fields
+=======  ==================  ====  ======  ==========  =========================================================
+0x000    ``ID``              pclk  RO      0x44415231  [31:0] identification
+0x004    ``SCRATCH``         pclk  RW      0           [31:0] any value
+0x008    ``CTRL``            core  RW      0           [0] detector enable, [3:1] spreading select for arrivals,
+                                                       [8] arrival interrupt enable, [9] drop interrupt enable
+0x00C    ``STATUS``          core  RO      0x40        [6:0] free slots, [14:8] live slots
+0x010    ``THRESHOLD``       core  RW      0x3FFF      [13:0] detection threshold
+0x014    ``HOLDOFF``         core  RW      0x100       [9:0] sample times; a hold below 160 acts as 160
+0x018    ``CMD``             core  WO      --          [2:0] command, [13:8] slot, [22:16] link, see below
+0x01C    ``RESULT``          core  RO      0           [6] valid, [5:0] slot: result of the last reserve; the
+                                                       slot field has no meaning while valid is clear
+0x020    ``REC_ADDR``        core  RW      0           [5:0] slot, [10:8] word
+0x024    ``REC_LO``          core  RW      0           [31:0] data bits 31:0 of a record access, loaded by a
+                                                       record read
+0x028    ``REC_HI``          core  RW      0           [31:0] data bits 63:32 of a record access, loaded by a
+                                                       record read
+0x02C    ``REC_CTRL``        core  WO      --          [0] 1: write ``REC_HI:REC_LO`` to the record word, 0: read
+                                                       it into ``REC_HI:REC_LO``; completes once the word is
+                                                       written or read
+0x030    ``DIR_ADDR``        core  RW      0           [5:0] slot; a write loads ``DIR_LO`` and ``DIR_HI``
+0x034    ``DIR_LO``          core  RO      undefined   [31:0] directory entry bits 31:0
+0x038    ``DIR_HI``          core  RO      undefined   [31:0] directory entry bits 63:32
+0x040    ``ARRIVALS``        core  RO      0           [15:0] arrivals claimed, wraps
+0x044    ``ARRIVAL_DROPS``   core  RO      0           [15:0] arrivals dropped, saturates
+0x048    ``QUEUE_DROPS``     core  RO      0           [15:0] reports dropped, saturates
+0x04C    ``FRAME_SLIPS``     core  RO      0           [15:0] frame slips, saturates
+0x050    ``LINK_ERRORS``     core  RO      0           [15:0] handoffs to a slot that is not staged, saturates
+0x054    ``IRQ_STATUS``      core  RW1C    0           [0] arrival, [1] drop (arrival or queue)
+0x060    ``SLOT_MAP0..3``    core  RO      0           16 slots each, slot ``16n + k`` of ``SLOT_MAPn`` in bits
+                                                       ``2k+1:2k`` (0 free, 1 staged, 2 live)
+=======  ==================  ====  ======  ==========  =========================================================
 
-``irq`` is ``(IRQ_STATUS & CTRL[9:8]) != 0``, brought into the ``pclk`` domain by a synchronizer. An access to an unlisted address completes with ``pslverr``.
+``irq`` is ``(IRQ_STATUS & CTRL[9:8]) != 0``, registered in the core and brought into the ``pclk`` domain by a synchronizer. An access to an unlisted address completes with ``pslverr``.
+
+A read returns the register as it stands in the core cycle in which the core takes the request, before any change in that cycle. The counters can be cleared only by a core reset. An ``IRQ_STATUS`` bit is set by its event (bit 0 by an arrival claim, bit 1 by an arrival or queue drop) and cleared by writing 1 to it. When the clear and a new event meet in one cycle, the bit stays set.
 
 ``CMD`` commands:
 
@@ -290,54 +308,56 @@ Code  Command         Effect
 0     reserve         a free slot becomes staged; ``RESULT`` holds it, or valid clear if none
 1     activate        staged slot becomes live and fresh, initialised from its header;
                       ``pslverr`` if the slot is not staged
-2     free            slot becomes free
+2     free            slot becomes free, whatever its state; completes at once
 3     reload          boundary request: reload through link ``[22:16]`` (bit 22 valid, [21:16]
                       slot); a clear bit 22 is the null link; ``pslverr`` if the slot is not live
-4     rewrite         boundary request: header rewrite with ``REC_HI:REC_LO``; ``pslverr`` if the
+4     rewrite         boundary request: header rewrite with ``REC_LO[27:0]``; ``pslverr`` if the
                       slot is not live
 ====  ==============  =====================================================================
 
-A record write to word 0 also writes the directory entry, and a header rewrite does not. ``CMD`` codes 5 to 7 complete with ``pslverr``. ``STATUS`` follows the slot map two cycles late. The directory entry holds the last header written to the slot (bits 27:0), by an arrival or the host, and its bits 63:62 read the slot's current state from the map. The directory is single-port: a host read that meets an arrival's write waits one cycle.
+A record write to word 0 also writes the directory entry, and a header rewrite does not. ``CMD`` codes 5 to 7 complete with ``pslverr``. ``STATUS`` follows the slot map two cycles late, and ``SLOT_MAP0..3`` read the map itself.
+
+The directory entry holds the last header written to the slot (bits 27:0), by an arrival or the host, and bits 61:28 are zero. ``DIR_LO`` and bits 29:0 of ``DIR_HI`` hold the entry as loaded by the last ``DIR_ADDR`` write, and they are undefined until the first one after a core reset. Bits 63:62 are not stored. ``DIR_HI`` reads them from the map when ``DIR_HI`` itself is read, so they can show a later state than the rest of the entry. The directory has a single port, and its writes go first. A directory read waits one cycle for each pending write, an arrival's or the host's, and returns the entry as it stands when the read is served, so a read served in the cycle of a claim returns the entry from before the claim.
 
 Partition ports
 ---------------
 
 All partition ports are on ``clk``, registered on both sides of the boundary. The partition does not know its own position: record slots on its ports are local, ``{lane, record[2:0]}``, and the top adds the partition number.
 
-=====================  ====  ===================================================================
-Port                   Dir   Function
-=====================  ====  ===================================================================
-``clk``, ``rst_n``     in    clock and synchronized reset
-``bc_valid``           in    ring word write
-``bc_addr[9:0]``       in    ``{T[7:0], pair}``
-``bc_data[31:0]``      in    ring word
-``lane_en[1:0]``       in    lane clock enables, one cycle ahead of need
-``rec_live[15:0]``     in    live bit of each local slot
-``rec_wr_valid``       in    record write or activation
-``rec_wr_kind[1:0]``   in    0 arrival header, 1 handoff word, 2 host write, 3 activation
-``rec_wr_slot[3:0]``   in    local slot
-``rec_wr_word[2:0]``   in    word
-``rec_wr_data[63:0]``  in    data
-``rec_rd_valid``       in    host read of ``rec_wr_slot``, ``rec_wr_word``
-``rec_req_valid``      in    boundary request
-``rec_req_kind``       in    0 reload (link in ``rec_req_link``), 1 header rewrite (``rec_wr_data``)
-``rec_req_link[6:0]``  in    [6] valid, [5:0] global slot
-``rec_host_done``      out   host write or read done, one cycle
-``rec_rd_data[63:0]``  out   host read data, with ``rec_host_done``
-``rec_rep_valid``      out   boundary report, one a cycle, lane 0 first
-``rec_rep_slot[3:0]``  out   local slot released or handed over
-``rec_rep_link[6:0]``  out   link as requested; [6] clear for a release
-``rec_rep_state``      out   ``[127:0]``: words 4 and 3 handed over
-``pq_valid``           out   symbol report
-``pq_data[31:0]``      out   report, slot bits 31:30 zero
-``pq_ready``           in    report taken
-``test_mode``          in    test mode
-``scan_en``            in    scan shift enable
-``scan_in[1:0]``       in    scan inputs
-``scan_out[1:0]``      out   scan outputs, tied low until the chains are stitched
-=====================  ====  ===================================================================
+=========================  ====  ===================================================================
+Port                       Dir   Function
+=========================  ====  ===================================================================
+``clk``, ``rst_n``         in    clock and synchronized reset
+``bc_valid``               in    ring word write
+``bc_addr[9:0]``           in    ``{T[7:0], pair}``
+``bc_data[31:0]``          in    ring word
+``lane_en[1:0]``           in    lane clock enables, one cycle ahead of need
+``rec_live[15:0]``         in    live bit of each local slot
+``rec_wr_valid``           in    record write or activation
+``rec_wr_kind[1:0]``       in    0 arrival header, 1 handoff word, 2 host write, 3 activation
+``rec_wr_slot[3:0]``       in    local slot
+``rec_wr_word[2:0]``       in    word
+``rec_wr_data[63:0]``      in    data
+``rec_rd_valid``           in    host read of ``rec_wr_slot``, ``rec_wr_word``
+``rec_req_valid``          in    boundary request
+``rec_req_kind``           in    0 reload (link in ``rec_req_link``), 1 header rewrite (``rec_wr_data``)
+``rec_req_link[6:0]``      in    [6] valid, [5:0] global slot
+``rec_host_done``          out   host write or read done, one cycle
+``rec_rd_data[63:0]``      out   host read data, with ``rec_host_done``
+``rec_rep_valid``          out   boundary report, one a cycle, lane 0 first
+``rec_rep_slot[3:0]``      out   local slot released or handed over
+``rec_rep_link[6:0]``      out   link as requested; [6] clear for a release
+``rec_rep_state[127:0]``   out   words 4 and 3 handed over
+``pq_valid``               out   symbol report
+``pq_data[31:0]``          out   report, slot bits 31:30 zero
+``pq_ready``               in    report taken
+``test_mode``              in    test mode
+``scan_en``                in    scan shift enable
+``scan_in[1:0]``           in    scan inputs
+``scan_out[1:0]``          out   scan outputs, tied low until the chains are stitched
+=========================  ====  ===================================================================
 
-The top sends a host write or read only when the previous one is done. ``pq_ready`` comes from a register of the top, and a report is taken in a cycle in which ``pq_valid`` and ``pq_ready`` are both high. The partition shows its next report, or ``pq_valid`` low, from the second cycle after. The top therefore leaves a partition out of its round robin for the two cycles after it gave it ``pq_ready``, since a grant on the ``pq_valid`` of the cycle after a take would acknowledge a report that appears a cycle later. Boundary reports leave in cycle 2 (lane 0) and cycle 3 (lane 1) of the next block. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
+The top sends a host write or read only when the previous one is done. ``pq_ready`` comes from a register of the top, and a report is taken in a cycle in which ``pq_valid`` and ``pq_ready`` are both high. The partition shows its next report, or ``pq_valid`` low, from the second cycle after. The top therefore leaves a partition out of its round robin for the two cycles after it gave it ``pq_ready``, since a grant on the ``pq_valid`` of the cycle after a take would acknowledge a report that appears a cycle later. Boundary reports leave in cycle 2 (lane 0) and cycle 3 (lane 1) of the next block. Symbol reports of both lanes from the same cycle leave lane 0 first. At most one of ``rec_wr_valid``, ``rec_rd_valid`` and ``rec_req_valid`` is high in a cycle. Arrival headers, handoff words and activations have no back-pressure: the external port has three cycles in four and at most two arrivals come per 32 cycles.
 
 Model checking
 --------------
