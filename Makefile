@@ -8,6 +8,7 @@ include tools/equiv.mk
 include tools/sim.mk
 include tools/flat.mk
 include tools/power.mk
+include flow/handoff.mk
 -include model/murphi/model.mk
 
 # TESTBENCH AND RTL CHECKS
