@@ -96,6 +96,19 @@ command = "make scan-check-part SIM_THREADS=2"
 says = "measured length"
 needs = ["build/dar_part/final.v"]
 
+# The unit testbenches of the partition, on the RTL.
+[[fault]]
+name = "mixer_sign_flipped"
+patch = "tests/faults/mixer_sign.patch"
+command = "make unit-part"
+says = "dar_part_tb: FAIL"
+
+[[fault]]
+name = "handoff_marks_fresh"
+patch = "tests/faults/handoff_fresh.patch"
+command = "make unit-part-cases"
+says = "dar_part_cases_tb: FAIL"
+
 [[fault]]
 name = "sky130_flop_dropped"
 build = "python3 tests/faults/drop_flop.py"

@@ -223,6 +223,21 @@ says = "control outputs unknown in reset before the first clock edge"
 needs = ["build/synth/ihp/dar_top/netlist.v", "build/synth/ihp/dar_part/netlist.v"]
 
 [[fault]]
+name = "holdoff_without_floor"
+patch = "tests/faults/holdoff_floor.patch"
+command = "make unit-detect"
+says = "detect: FAIL"
+
+# The top's half of scan-check, which takes about five minutes.
+[[fault]]
+name = "top_scan_flop_skipped"
+build = "python3 tests/faults/skip_scan_flop.py dar_top"
+command = "make scan-check-top SIM_THREADS=2"
+says = "measured length"
+needs = ["build/dar_top/final.v", "build/dar_top/scan_chains.tsv", "build/dar_part/final.v",
+    "build/dar_part/scan_chains.tsv"]
+
+[[fault]]
 name = "top_spef_net_lost"
 build = "python3 tests/faults/drop_spef_net.py"
 command = "make flat-timing FLAT_THREADS=2"

@@ -1,10 +1,12 @@
 import re
+import sys
 from pathlib import Path
 
 from damage import rewrite
 
-netlist = Path("build/dar_part/final.v")
-chains = Path("build/dar_part/scan_chains.tsv")
+level = sys.argv[1] if len(sys.argv) > 1 else "dar_part"
+netlist = Path(f"build/{level}/final.v")
+chains = Path(f"build/{level}/scan_chains.tsv")
 
 # Two neighboring flops halfway along chain 1, on one clock branch
 rows = [line.split("\t") for line in chains.read_text().splitlines()[1:]]
