@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=rewrite +seed=2",
       "+test=idle",
-      "+test=reset_core",
+      "+test=reset_core,reset_fifo",
       "+test=reset_apb",
       "+test=arrivals",
       "+test=link,handoff_lanes,handoff_burst +watchdog_us=900",

@@ -615,12 +615,18 @@ module dar_tb;
   // CLOCKS
   real period_ns = 9.765625;
 
+  // The core clock can be held low while the reference, and so smp_clk, keeps running. A stop or restart
+  // takes effect at the next edge of the reference, so clk never gets a short phase.
+  logic clock_reference = 1'b0;
+  bit core_clock_stopped = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     scoreboard.period_ns = period_ns;
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clock_reference = ~clock_reference;
+      clk = clock_reference && !core_clock_stopped;
     end
   end
 
@@ -631,7 +637,7 @@ module dar_tb;
   bit sample_clock_high = 1'b0;    // the clk cycle after a rising edge
   bit sample_window = 1'b0;        // bus driven only inside its valid window, smp_clk high for 40%
 
-  always @(posedge clk) begin
+  always @(posedge clock_reference) begin
     #(period_ns / 3.0);
     if (sample_clock_high) begin
       smp_clk = 1'b0;
@@ -1266,7 +1272,7 @@ module dar_tb;
     user_track user;
     bit [31:0] data;
     bit error, aborted;
-    int slot, failures, tries;
+    int slot, failures, tries, taken_at, first_time;
     bit valid;
     start_up();
     plan_users(6, stream.now_index + 80, 20, 0);
@@ -1325,12 +1331,46 @@ module dar_tb;
     reg_read(REG_FRAME_SLIPS, data);
     check(data <= 3, $sformatf("%0d frame slips after the core reset", data));
 
+    // FIRST ACCESS AFTER A CORE RESET
+    // One core reset for each start of a single write, from the first pclk cycle after rst_n rises on. Until
+    // the core is seen out of reset the write fails after one wait state and has no effect. From the first
+    // start that is taken, every later start must be taken too.
+    taken_at = -1;
+    for (int delay = 0; delay < 12 && (taken_at < 0 || delay < taken_at + 2); delay++) begin
+      @(posedge pclk);
+      #5.0;
+      rst_n = 1'b0;
+      in_core_reset = 1'b1;
+      repeat (3) @(posedge pclk);
+      #5.0;
+      rst_n = 1'b1;
+      in_core_reset = 1'b0;
+      repeat (delay) @(posedge pclk);
+      apb_now(1'b1, REG_THRESHOLD, 32'h200 + delay, data, error, aborted);
+      check(!aborted, $sformatf("core write %0d pclk cycles after the core reset was cut off", delay));
+      if (!error) begin
+        if (taken_at < 0) taken_at = delay;
+        reg_expect(REG_THRESHOLD, 32'h200 + delay);
+      end else begin
+        check(apb_cycles == 2, $sformatf("core write %0d pclk cycles after the core reset failed after %0d cycles",
+                                         delay, apb_cycles));
+        check(taken_at < 0, $sformatf("core write %0d pclk cycles after the core reset failed, one at %0d was taken",
+                                      delay, taken_at));
+        wait_core_ready();
+        reg_expect(REG_THRESHOLD, 32'h3FFF);
+      end
+    end
+    check(taken_at >= 0, "no core write in the first 12 pclk cycles after a core reset was taken");
+    $display("[%0t] first core write taken when started %0d pclk cycles after rst_n rose", $time, taken_at);
+    scoreboard.new_epoch();
+
     // Core resets with smp_clk stopped: no beat reaches the core, so FRAME_SLIPS stays 0. The first write
     // waits for the directory clear and must still take effect. It starts one to four pclk cycles after the
     // release, so that the wait ends in a different cycle of the APB request each time.
     withhold_frame = 1'b1;
     wait_sample(stream.now_index + 4);
     sample_clock_stopped = 1'b1;
+    first_time = stream.now_index;
     for (int delay = 1; delay <= 4; delay++) begin
       rst_n = 1'b0;
       in_core_reset = 1'b1;
@@ -1363,6 +1403,7 @@ module dar_tb;
       check(valid && slot == 0, $sformatf("reserve after reset gave slot %0d", slot));
       start_host_user("user after reset", slot, 2, start, 41, 0, 0, 4, user);
       wait_user(user, 4, stream.now_index + 700);
+      check_first_time("user after reset", first_time);
     end
     finish_checks();
 
@@ -1377,6 +1418,94 @@ module dar_tb;
     in_core_reset = 1'b1;
     #1.0;
     check(sym_valid === 1'b0, "sym_valid still high after the core reset");
+  endtask
+
+  // Sample time 0 of the receiver must fall on a beat that the FIFO took after the release.
+  task automatic check_first_time(input string label, input int earliest);
+    int limit = stream.now_index + 400;
+    while (!scoreboard.delta_known && stream.now_index < limit) @(negedge smp_clk);
+    check(scoreboard.delta_known, $sformatf("%s: the receiver's sample time 0 was not found", label));
+    check(scoreboard.delta >= earliest, $sformatf("%s: sample time 0 is bench sample time %0d, before %0d",
+                                                  label, scoreboard.delta, earliest));
+    $display("[%0t] %s: sample time 0 is %0d sample times after the first that may be taken", $time, label,
+             scoreboard.delta - earliest);
+  endtask
+
+  task automatic fresh_user(input string label, input int band, input int earliest);
+    user_track user;
+    bit [31:0] data;
+    int slot;
+    bit valid;
+    int start = stream.now_index + 30;
+    stream.add_user_signal(band, start, 30.0, -0.0002, 1.1, 17 + band, 0);
+    reserve(slot, valid);
+    check(valid && slot == 0, $sformatf("%s: reserve gave slot %0d, valid %0d", label, slot, valid));
+    start_host_user(label, slot, band, start, 17 + band, 0, 1, 3, user);
+    wait_user(user, 3, stream.now_index + 600);
+    check_first_time(label, earliest);
+    reg_read(REG_FRAME_SLIPS, data);
+    check(data <= 3, $sformatf("%s: %0d frame slips", label, data));
+    slips_after_start = int'(data);
+  endtask
+
+  task automatic test_reset_fifo();
+    bit [31:0] data;
+    bit error, aborted;
+    int earliest, failures;
+    start_up();
+    plan_users(2, stream.now_index + 80, 20, 0);
+    start_planned_users(2, 2);
+    wait_reports(2, 1400);
+
+    // CORE RESET WITH BOTH CLOCKS RUNNING
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    scoreboard.new_epoch();
+    repeat (8) @(posedge clk);
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    earliest = stream.now_index;
+    scoreboard.new_epoch();
+    wait_core_ready();
+    fresh_user("user after a core reset", 5, earliest);
+
+    // READ SIDE HELD IN RESET
+    // clk stops, so the core and the FIFO's read side stay in reset after rst_n rises, while the write side
+    // is released and takes the sample clock of many beats. None of them may reach the core.
+    core_clock_stopped = 1'b1;
+    #(2.0 * period_ns);
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    scoreboard.new_epoch();
+    wait_sample(stream.now_index + 2);
+    rst_n = 1'b1;
+    apb_start(1'b0, REG_STATUS, '0, 1'b0, data, error, aborted);
+    check(error && !aborted && apb_cycles == 2,
+          $sformatf("core read with the core clock stopped: pslverr %0d after %0d cycles", error, apb_cycles));
+    reg_write(REG_SCRATCH, 32'h0F1F_0001);
+    reg_expect(REG_SCRATCH, 32'h0F1F_0001);
+    wait_sample(stream.now_index + 4);
+
+    // restart, then core reads back to back from the first pclk cycle
+    // The clock restarts just after pair 0 of this sample time is taken at the input, so that beat and every
+    // earlier one went by while the read side was in reset, and sample time 0 must come later.
+    @(posedge smp_clk);
+    earliest = stream.now_index + 1;
+    core_clock_stopped = 1'b0;
+    in_core_reset = 1'b0;
+    scoreboard.new_epoch();
+    @(posedge pclk);
+    failures = 0;
+    forever begin
+      apb_now(1'b0, REG_STATUS, '0, data, error, aborted);
+      if (!error || aborted || failures > 200) break;
+      check(apb_cycles == 2, $sformatf("core read after the clock restart failed after %0d cycles", apb_cycles));
+      failures++;
+    end
+    check(!error && !aborted, "core registers never came back after the clock restart");
+    check(data[14:0] == 15'h0040, $sformatf("first STATUS after the clock restart reads 0x%08h", data));
+    fresh_user("user after a held read side", 6, earliest);
+    finish_checks();
   endtask
 
   task automatic test_reset_apb();
@@ -1431,6 +1560,30 @@ module dar_tb;
       presetn <= 1'b1;
       repeat (2) @(posedge pclk);
       reg_expect(REG_REC_ADDR, 32'h0000_0100);
+    end
+
+    // Accesses set up in the first or the second pclk cycle after presetn rises. Core accesses wait for the
+    // crossing and then complete normally.
+    for (int step = 0; step < 6; step++) begin
+      bit write = step % 2 == 0;
+      int cycle = step < 4 ? 1 + step / 2 : step - 3;
+      bit [11:0] address = step < 4 ? REG_THRESHOLD : REG_SCRATCH;
+      bit [31:0] value = 32'h0100 + 32'(step / 2);
+      @(posedge pclk);
+      #5.0;
+      presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #5.0;
+      presetn = 1'b1;
+      if (cycle == 2) @(posedge pclk);
+      apb_now(write, address, write ? value : 32'd0, data, error, aborted);
+      check(!error && !aborted, $sformatf("%s of 0x%03h in pclk cycle %0d after the APB reset: pslverr %0d%s",
+                                          write ? "write" : "read", address, cycle, error, aborted ? ", cut off" : ""));
+      if (!write && address == REG_SCRATCH)
+        check(data == 0, $sformatf("SCRATCH reads 0x%08h in pclk cycle %0d after the APB reset", data, cycle));
+      else if (!write)
+        check(data == value, $sformatf("THRESHOLD reads 0x%08h in pclk cycle %0d after the APB reset", data, cycle));
+      if (write) reg_expect(address, value);
     end
     wait_reports(6, 2400);
     finish_checks();
@@ -2345,6 +2498,7 @@ module dar_tb;
       "idle": test_idle();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
+      "reset_fifo": test_reset_fifo();
       "arrivals": test_arrivals();
       "link": test_link();
       "regs": test_regs();
