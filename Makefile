@@ -66,6 +66,18 @@ signoff: part-final top-final top-fill
 
 .PHONY: signoff
 
+# RELEASE
+# The whole sign-off with the sign-off command's release bars and a new
+# record of its figures, then the hand-off package from the same build. The
+# package is built even when a check failed, and the target fails at the end.
+release:
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
+.PHONY: release
+
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are the flows' own, scaled down.
 doc-pictures: part-picture $(TOP_RESULTS)/8_route.png
