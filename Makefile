@@ -52,7 +52,7 @@ OWN_CHECKS := compare unit-part unit-part-cases unit-part-netlist unit-detect re
     power-check ir-check pad-order-check part-floorplan-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures. A release run cannot write the record.
 SIGNOFF_ARGS ?=
 
 signoff: part-final top-final top-fill
@@ -67,12 +67,13 @@ signoff: part-final top-final top-fill
 .PHONY: signoff
 
 # RELEASE
-# The whole sign-off with the sign-off command's release bars and a new
-# record of its figures, then the hand-off package from the same build. The
-# package is built even when a check failed, and the target fails at the end.
+# The whole sign-off with the sign-off command's release bars, which compare
+# the figures with runs/signoff.csv, then the hand-off package from the same
+# build. The package is built even when a check failed, and the target fails
+# at the end.
 release:
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
