@@ -142,3 +142,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - ``SIGNOFF PASS`` at both levels; idle power 24.15%
+   * - ``release_1_0``
+     - both
+     - ``make release`` from a clean clone
+     - +0.305 (top), +1.808 (part)
+     - 0
+     - +0.127 (top), +0.123 (part)
+     - 0
+     - 0
+     - release 1.0 at eb99d15; ``SIGNOFF PASS`` at both levels with the release bars; idle power 24.15%, not signed off
