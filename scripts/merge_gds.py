@@ -75,6 +75,8 @@ def main():
 
     options = db.SaveLayoutOptions()
     options.format = 'GDS2'
+    # No time stamps, so that the same layout gives the same file.
+    options.gds2_write_timestamps = False
     layout.write(str(args.out), options)
     print(f'merge: wrote {args.out}, {layout.cells()} cells, top {args.top}')
 

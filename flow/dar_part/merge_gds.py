@@ -70,6 +70,8 @@ def main():
 
     saving = db.SaveLayoutOptions()
     saving.format = "GDS2"
+    # No time stamps, so that the same layout gives the same file.
+    saving.gds2_write_timestamps = False
     layout.write(args.out, saving)
     print("gds: %s written, %d kinds of cell placed" % (args.out, len(placed)))
 

@@ -387,6 +387,8 @@ def main():
         print(f"fill {pair[0]}/{pair[1]}: {count} shapes")
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    # No time stamps, so that the same layout gives the same file.
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"wrote {args.out} after {time.time() - start:.0f} s", flush=True)
 
