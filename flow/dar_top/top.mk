@@ -61,6 +61,41 @@ $(TOP_RESULTS)/reports/9_final_%.rpt: $(TOP_RESULTS)/9_final.odb flow/dar_top/co
 	$(TOP_ENV) CORNER=$* $(call pnr_run,flow/dar_top/corner_report.tcl,$(TOP_RESULTS)/corner_$*.log) \
 	    || { tail -n 30 $(TOP_RESULTS)/corner_$*.log; exit 1; }
 
+# CLOCK TREE REPORT
+# Every clock cell of the top with its level, load and sinks, a summary by
+# level and sink group, and the cells' power where both power runs have left
+# their cell reports. The stage's database is taken as it is and not rebuilt.
+TREE_STAGE ?= 9_final
+POWER_DIR ?= build/power
+TREE_REPORT = $(TOP_RESULTS)/reports/tree_$(TREE_STAGE)
+TREE_CELLS = $(POWER_DIR)/idle_cells.rpt $(POWER_DIR)/workload_cells.rpt
+
+top-tree-report:
+	@test -s $(TOP_RESULTS)/$(TREE_STAGE).odb || { echo "tree report: no $(TOP_RESULTS)/$(TREE_STAGE).odb"; exit 1; }
+	@mkdir -p $(TOP_RESULTS)/reports
+	@rm -f $(TREE_REPORT).tsv $(TREE_REPORT)_summary.txt $(TREE_REPORT)_power.txt
+	@start=$$(date +%s); \
+	if TREE_STAGE=$(TREE_STAGE) $(TOP_ENV) $(call pnr_run,flow/dar_top/tree_report.tcl,$(TOP_RESULTS)/tree_$(TREE_STAGE).log); then \
+	    echo "tree report $(TREE_STAGE): done in $$(($$(date +%s) - start)) s"; \
+	else \
+	    tail -n 30 $(TOP_RESULTS)/tree_$(TREE_STAGE).log; exit 1; \
+	fi
+	@test -s $(TREE_REPORT).tsv && test -s $(TREE_REPORT)_summary.txt || { echo "tree report: no report written"; exit 1; }
+	@cat $(TREE_REPORT)_summary.txt
+	@present=$(words $(wildcard $(TREE_CELLS))); \
+	if [ $$present -eq 2 ]; then \
+	    $(PYTHON_EXE) scripts/tree_power.py --tree $(TREE_REPORT).tsv --idle $(POWER_DIR)/idle_cells.rpt \
+	        --workload $(POWER_DIR)/workload_cells.rpt > $(TREE_REPORT)_power.txt.new \
+	        || { cat $(TREE_REPORT)_power.txt.new; rm -f $(TREE_REPORT)_power.txt.new; exit 1; }; \
+	    mv $(TREE_REPORT)_power.txt.new $(TREE_REPORT)_power.txt; cat $(TREE_REPORT)_power.txt; \
+	elif [ $$present -eq 0 ]; then \
+	    echo "tree report: no cell power reports in $(POWER_DIR), power not reported"; \
+	else \
+	    echo "tree report: only one of $(TREE_CELLS) exists"; exit 1; \
+	fi
+
+.PHONY: top-tree-report
+
 # GDS
 # The router's DEF is streamed and merged with the layouts of the cells, pads,
 # memories and partition by KLayout.
