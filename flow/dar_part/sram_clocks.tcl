@@ -108,9 +108,9 @@ proc chain_length {x y pin} {
 
 # Lays a chain of count buffers, spread evenly from a tap at (x, y) towards
 # the pin, and returns its cells and nets.
-proc lay_chain {name tap x y pin count} {
+proc lay_chain {name tap x y pin count buffer} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::sram_clock_buffer]
+    set master [[ord::get_db] findMaster $buffer]
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -159,44 +159,50 @@ proc hang_sram_clock {inst pin_name root} {
     # Try the taps whose arrival, plus the delay that a chain of its least
     # length or a few buffers more is expected to add, comes nearest the
     # target. Each try sets the delay of a buffer and its wire for the next.
+    # The buffers are tried smallest first, and a larger one only where the
+    # smaller misses the target, because the chains of the ring write clocks
+    # run in idle.
     set taps [tree_taps $root]
-    set stage_delay 0.12
     set best ""
-    set tried {}
-    for {set try 0} {$try < 16} {incr try} {
-        set choice ""
-        foreach tap $taps {
-            lassign $tap net arrival x y
-            if {$arrival >= $target} continue
-            set least [chain_length $x $y $pin]
-            for {set stages $least} {$stages <= $least + $::sram_clock_extra_stages} {incr stages} {
-                if {[list $net $stages] in $tried} continue
-                set miss [expr {abs($arrival + $stages * $stage_delay - $target)}]
-                if {$choice eq "" || $miss < [lindex $choice 0]} {
-                    set choice [list $miss $stages {*}$tap]
+    foreach buffer $::sram_clock_buffers {
+        set stage_delay 0.12
+        set tried {}
+        for {set try 0} {$try < 16} {incr try} {
+            set choice ""
+            foreach tap $taps {
+                lassign $tap net arrival x y
+                if {$arrival >= $target} continue
+                set least [chain_length $x $y $pin]
+                for {set stages $least} {$stages <= $least + $::sram_clock_extra_stages} {incr stages} {
+                    if {[list $net $stages] in $tried} continue
+                    set miss [expr {abs($arrival + $stages * $stage_delay - $target)}]
+                    if {$choice eq "" || $miss < [lindex $choice 0]} {
+                        set choice [list $miss $stages {*}$tap]
+                    }
                 }
             }
+            if {$choice eq ""} break
+            lassign $choice miss stages net arrival x y
+            lappend tried [list $net $stages]
+            set chain [lay_chain $name $net $x $y $pin $stages $buffer]
+            estimate_parasitics -placement
+            set reached [late_arrival $full_name]
+            remove_chain $chain $pin
+            set stage_delay [expr {($reached - $arrival) / $stages}]
+            if {$best eq "" || abs($reached - $target) < abs([lindex $best 0] - $target)} {
+                set best [list $reached $net $x $y $stages $buffer]
+            }
+            if {abs($reached - $target) <= $::sram_clock_tolerance / 3} break
         }
-        if {$choice eq ""} break
-        lassign $choice miss stages net arrival x y
-        lappend tried [list $net $stages]
-        set chain [lay_chain $name $net $x $y $pin $stages]
-        estimate_parasitics -placement
-        set reached [late_arrival $full_name]
-        remove_chain $chain $pin
-        set stage_delay [expr {($reached - $arrival) / $stages}]
-        if {$best eq "" || abs($reached - $target) < abs([lindex $best 0] - $target)} {
-            set best [list $reached $net $x $y $stages]
-        }
-        if {abs($reached - $target) <= $::sram_clock_tolerance / 3} break
+        if {$best ne "" && abs([lindex $best 0] - $target) <= $::sram_clock_tolerance / 3} break
     }
     if {$best eq ""} {
         error "sram clocks: no tap of [$root getName] comes before $target ns for $full_name"
     }
-    lassign $best reached net x y stages
-    lay_chain $name $net $x $y $pin $stages
-    puts [format "sram clocks: %s from %s through %d buffers, %.3f ns for a target of %.3f ns" \
-        $full_name [$net getName] $stages $reached $target]
+    lassign $best reached net x y stages buffer
+    lay_chain $name $net $x $y $pin $stages $buffer
+    puts [format "sram clocks: %s from %s through %d %s, %.3f ns for a target of %.3f ns" \
+        $full_name [$net getName] $stages $buffer $reached $target]
 }
 
 proc chain_name {inst pin_name} {
