@@ -26,6 +26,11 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
     # Every scan flop shifts throughout this mode.
     set_case_analysis 1 [get_ports scan_en]
+    # The kit's scan flops check their D pins whatever SCE is, so this mode
+    # also times every functional path into a D pin against clk. test_mode
+    # sets the clock muxes, the clock gates and the reset bypass alike in
+    # shift and in capture, so these are the capture cycle's checks, and a
+    # scan test needs them met.
 
     # The sym_clk pin carries clk itself in this mode, forwarded like the
     # divided clock in functional mode.

@@ -74,6 +74,19 @@ if {[llength $gated_nets]} {
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_cluster_size
 
+# PCLK TEST INPUT
+# In shift mode the pclk mux takes clk from the test clock spur beside the
+# root, so the APB port registers would lead the other port registers by
+# about 1.2 ns. One buffer on the mux's test input, put in behind the trees
+# so that the spur's tree does not balance it away, moves them later.
+set mux [$block findInst $pclk_test_mux]
+set mux_box [$mux getBBox]
+set delay_cell [insert_buffer -load_pins [list [$mux getName]/A1] -buffer_cell $pclk_test_delay \
+    -location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]] \
+    -buffer_name clk_test_pclk_delay -net_name clk_test_pclk]
+set_dont_touch [$delay_cell getName]
+connect_supplies
+
 # TIMING REPAIR
 # The constraints are read again behind the tree, so that the clocks are
 # propagated.

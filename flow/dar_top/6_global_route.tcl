@@ -1,6 +1,7 @@
 set previous_stage 5_cts
 set clock_tree_built 1
 source flow/dar_top/load.tcl
+source flow/dar_top/pin_repair.tcl
 set db [ord::get_db]
 
 # PARTITION ANTENNAS
@@ -70,6 +71,11 @@ check_antennas -report_file $reports_dir/6_antenna.rpt
 estimate_parasitics -global_routing
 file delete $reports_dir/6_global_route.rpt
 report_corners $reports_dir/6_global_route.rpt
+
+# FUNCTIONAL SETUP AT THE ENDS
+# The shift stage pads a failing end's own pin, and reads here how much
+# functional setup slack that pin has to give.
+write_pin_slack $results_dir/6_setup_slack.tsv
 
 write_db $results_dir/6_global_route.odb
 write_def $results_dir/6_global_route.def

@@ -26,19 +26,7 @@ if {![info exists parasitics_extracted]} {
 # minimum RC, so the platform's nominal values are scaled for each corner.
 source $rc_script
 foreach {corner scale} $rc_scales {
-    set channel [open $rc_script]
-    foreach line [split [read $channel] \n] {
-        if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
-        set words [lrange $line 1 end]
-        foreach option {-resistance -capacitance} {
-            set index [lsearch -exact $words $option]
-            if {$index >= 0} {
-                lset words [expr {$index + 1}] [expr {[lindex $words $index+1] * $scale}]
-            }
-        }
-        [lindex $line 0] {*}$words -corner $corner
-    }
-    close $channel
+    scale_wire_rc $corner $scale
 }
 
 set block [ord::get_db_block]

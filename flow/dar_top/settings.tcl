@@ -32,6 +32,24 @@ set slow_libs [corner_libs slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C 
 set fast_libs [corner_libs fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C [lindex $part_libs 2]]
 set rc_script     $platform_dir/setRC.tcl
 set rc_scales     {slow 1.11 fast 0.89}   ;# sign-off's RC corners against nominal
+
+# The platform's wire values, scaled for one corner.
+proc scale_wire_rc {corner scale} {
+    global rc_script
+    set channel [open $rc_script]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
+        set words [lrange $line 1 end]
+        foreach option {-resistance -capacitance} {
+            set index [lsearch -exact $words $option]
+            if {$index >= 0} {
+                lset words [expr {$index + 1}] [expr {[lindex $words $index+1] * $scale}]
+            }
+        }
+        [lindex $line 0] {*}$words -corner $corner
+    }
+    close $channel
+}
 set dont_use      {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_IOPad*}
 set site          CoreSite
 
@@ -143,7 +161,11 @@ set pad_net_cap 1.8                      ;# pF
 # REPAIR
 set repair_setup_margin 0.3               ;# flat timing with maximum RC read 0.22 ns below the flow
 set repair_hold_margin  0.1               ;# hold into the kit's memories needs it
-set shift_hold_margin   0.4               ;# ports into the shift mode's muxed trees
+set shift_hold_margin   0.1               ;# as in functional mode
+set shift_port_hold_margin 0.4            ;# tester's skew at the scan and data pins
+set shift_hold_master   sg13g2_dlygate4sd1_1
+set shift_hold_step     0.15              ;# ns, most that one cell overshoots at the fast corner
+set shift_hold_cells_max 8
 set repair_slew_margin  25              ;# percent kept for routing and sign-off's RC
 set repair_cap_margin   20
 # A 2.3 mm reset branch read 0.47 ns of slew in the flow's extraction and
@@ -159,20 +181,23 @@ set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
 set cts_cluster_size  8                 ;# the library's fanout limit
 
-# SKEW ECO
 set pclk_test_mux     u_clkrst.u_mux_pclk.u_cell
 set pclk_test_delay   sg13g2_buf_1      ;# about 0.1 ns at the slow corner
-set apb_hold_delay    sg13g2_dlygate4sd1_1   ;# about 0.3 ns at the slow corner
+
+# LONG WIRE ECO
 set eco_setup_target  0.3               ;# slack at the slow corner with maximum RC, which reads up to 0.2 ns above sign-off
 set eco_rounds        3
+set eco_hold_margin   0.1               ;# shift mode on extracted wires, which read up to 0.04 ns above sign-off
 
 # GLOBAL ROUTE
 # The spine uses about 4% of the routing resource, and the demand gathers in
 # the band above the partitions' pin edge, so the adjustments are small.
 # Metal2 keeps the most in reserve, since crowding it slows detailed routing
 # on this kit. At 0.2 on Metal2, the gcells over a partition's pin edge
-# overflowed by one or two tracks.
-set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4 0.05 Metal5 0.05 TopMetal1 0.0}
+# overflowed by one or two tracks. The horizontal layers keep no reserve,
+# since with 0.05 the control region's west edge, where every wire to the
+# two western partitions leaves it, overflowed by a track.
+set route_adjustments {Metal2 0.1 Metal3 0.0 Metal4 0.05 Metal5 0.0 TopMetal1 0.0}
 set antenna_master sg13g2_antennanp
 set diode_offset   40.0                 ;# um above a partition input, clear of the pin edge's gcells
 set antenna_margin 30                   ;# percent below the rule's ratios

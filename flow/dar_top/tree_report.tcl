@@ -35,19 +35,7 @@ if {$stage eq "9_final"} {
     set_load [expr {$port_load + $pad_net_cap}] [all_outputs]
     source $rc_script
     foreach {corner scale} [list slow [dict get $rc_scales slow] typ 1.0] {
-        set channel [open $rc_script]
-        foreach line [split [read $channel] \n] {
-            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
-            set words [lrange $line 1 end]
-            foreach option {-resistance -capacitance} {
-                set index [lsearch -exact $words $option]
-                if {$index >= 0} {
-                    lset words [expr {$index + 1}] [expr {[lindex $words $index+1] * $scale}]
-                }
-            }
-            [lindex $line 0] {*}$words -corner $corner
-        }
-        close $channel
+        scale_wire_rc $corner $scale
     }
     set parasitics placement
     foreach net [$block getNets] {
