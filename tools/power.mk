@@ -100,6 +100,20 @@ $(POWER_DIR)/idle_window.txt: $(POWER_RTL) $(POWER_BENCH) rtl/kit/ihp/sim.f scri
 	$(PYTHON) scripts/power_check.py window $(POWER_DIR)/rtl_idle.log $@.new
 	@$(call keep_same,$@)
 
+# IDLE ACTIVITY FOR THE LAYOUT
+# The top's placement and repairs price the power of the idle test, played
+# from its ports, so the RTL runs the idle test through the harness over the
+# same window as the check.
+$(TOP_POWER_TEST): $(POWER_DIR)/idle_window.txt $(POWER_RTL) $(POWER_BENCH) rtl/kit/ihp/sim.f tests/power/power_harness.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(POWER_RTL) '-F rtl/kit/ihp/sim.f' $(POWER_BENCH) tests/power/power_harness.sv > $(POWER_DIR)/rtl_idle_dump.f
+	rm -f $@
+	$(call power_sim,rtl_idle_dump,$(POWER_DIR)/rtl_idle_dump.f,--top power_harness +test=idle +power_dump=$@.new $$(cat $(POWER_DIR)/idle_window.txt))
+	$(PYTHON) scripts/power_check.py cut --test idle --log $(POWER_DIR)/rtl_idle_dump.log --vcd $@.new --out $@ \
+	    $$(sed -e 's/+power_from_ns=/--start /' -e 's/+power_to_ns=/--end /' $(POWER_DIR)/idle_window.txt) \
+	    || { rm -f $@.new $@; exit 1; }
+	rm $@.new
+
 # NETLIST RUNS
 $(POWER_DIR)/netlist.f: $(POWER_DIR)/in/dar_top.v $(POWER_DIR)/in/dar_part.v
 	@{ printf -- '-v %s\n' $(POWER_CELL_MODELS); printf '%s\n' $^ $(POWER_SRAM_MODELS) rtl/dar_pkg.sv \
