@@ -127,7 +127,10 @@ set_dont_touch $mux_nets
 # GLOBAL PLACEMENT
 # The regions hold their groups during global placement alone. The
 # legalizer would push every cell that repair adds out of them, so they go
-# before repair.
+# before repair. Placement and repair price the power of the idle test,
+# since idle is where the chip spends most of its time and its clock and
+# sample paths run all the while.
+source $::env(POWER_HOOK)
 global_placement -density $place_density -timing_driven -routability_driven
 foreach group [$block getGroups] {
     set region [$group getRegion]

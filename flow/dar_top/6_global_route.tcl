@@ -54,6 +54,8 @@ set_routing_layers -signal $signal_layers
 global_route -congestion_report_file $reports_dir/6_congestion_first.rpt -allow_congestion -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The repairs price the idle test's power, as placement does.
+source $::env(POWER_HOOK)
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -max_wire_length $repair_wire_length
 repair_timing -setup -setup_margin $repair_setup_margin

@@ -14,14 +14,18 @@ TOP_THREADS ?= 8
 TOP_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_cts 6_global_route 7_shift 8_route 8_eco 8_hold 9_final
 TOP_COMMON := flow/dar_top/settings.tcl flow/dar_top/load.tcl constraints/dar_top.sdc constraints/clock_io.tcl \
     $(TOP_PART_LEF) $(TOP_PART_LIBS)
-TOP_SCRIPTS_4_place := flow/dar_top/stitch.tcl
-TOP_SCRIPTS_6_global_route := flow/dar_top/pin_repair.tcl
+# The idle test's activity, simulated on the RTL, which placement and the
+# repairs on global routes price.
+TOP_POWER_TEST ?= build/power/idle_rtl.vcd
+TOP_SCRIPTS_4_place := flow/dar_top/stitch.tcl $(TOP_POWER_TEST) $(PNR_POWER_HOOK)
+TOP_SCRIPTS_6_global_route := flow/dar_top/pin_repair.tcl $(TOP_POWER_TEST) $(PNR_POWER_HOOK)
 TOP_SCRIPTS_7_shift := flow/dar_top/pin_repair.tcl
 TOP_SCRIPTS_8_eco := flow/dar_top/pin_repair.tcl
 TOP_SCRIPTS_8_hold := flow/dar_top/pin_repair.tcl
 PYTHON_EXE ?= python3
 
-TOP_ENV = RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) PART_LEF=$(TOP_PART_LEF) PART_LIBS="$(TOP_PART_LIBS)"
+TOP_ENV = RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) PART_LEF=$(TOP_PART_LEF) PART_LIBS="$(TOP_PART_LIBS)" \
+    POWER_TEST=$(TOP_POWER_TEST) POWER_HOOK=$(PNR_POWER_HOOK)
 
 # STAGES
 # As for the partition, a stage runs again only when the content of its
