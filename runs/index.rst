@@ -151,3 +151,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - release 1.0 at eb99d15; ``SIGNOFF PASS`` at both levels with the release bars; idle power 24.15%, not signed off
+   * - ``idle_power_third_round``
+     - both
+     - power, flat timing and sign-off subsets on routed copies
+     - +0.283 (top)
+     - 0
+     - +0.059 (top)
+     - 0
+     - n/a
+     - idle 22.35% of the workload, from 24.15%; top 35,702 cells
