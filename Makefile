@@ -79,6 +79,15 @@ release:
 
 .PHONY: release
 
+# CELL COUNT
+# Standard cells of the top and of each partition copy, synthesized and as
+# placed in the final layouts.
+cell-count:
+	$(PYTHON) scripts/cell_count.py --top build/synth/ihp/dar_top/netlist.v build/dar_top/final.v \
+	    --part build/synth/ihp/dar_part/netlist.v build/dar_part/final.v
+
+.PHONY: cell-count
+
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are the flows' own, scaled down.
 doc-pictures: part-picture $(TOP_RESULTS)/8_route.png

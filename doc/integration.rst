@@ -24,13 +24,13 @@ Core power at the typical corner, from the activity of the sign-off testbench on
 ===================================  =========  =========
 Group                                Idle mW    64 users mW
 ===================================  =========  =========
-Standard cells                       18.78      77.78
+Standard cells                       16.82      75.24
 SRAM macros                          16.41      63.63
-I/O cells (switching into 10 pF)     7.27       27.54
-Total                                42.46      168.95
+I/O cells (switching into 10 pF)     7.27       27.53
+Total                                40.49      166.40
 ===================================  =========  =========
 
-Idle is the input streaming, the detector running and no users. The regulator sees the standard cells and the SRAMs, about 118 mA with 64 users at 1.20 V. The static IR drop on the die is 1.167% on ``vdd`` and 0.809% on ``vss`` of 1.2 V, top and partition together, against a limit of 3% per rail.
+Idle is the input streaming, the detector running and no users. The regulator sees the standard cells and the SRAMs, about 116 mA with 64 users at 1.20 V. The static IR drop on the die is 1.159% on ``vdd`` and 0.807% on ``vss`` of 1.2 V, top and partition together, against a limit of 3% per rail.
 
 Pins
 ----
@@ -122,7 +122,7 @@ Constraints
 One clock and I/O table (``constraints/clock_io.tcl``) gives the clocks, port delays, loads, derates and exception bounds of both levels, both modes and both kits. ``constraints/dar_top.sdc`` and ``constraints/dar_part.sdc`` read it, with the mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``) and the kit by ``KIT`` (``ihp`` or ``sky130``). ``make handoff`` writes each combination out as a plain SDC.
 
 * Functional mode has four clocks (``clk``, ``smp_clk``, ``pclk`` and the divided ``sym_clk``, forwarded as ``sym_clk_out`` on its pin). Setup uncertainty is 3% of each period, hold uncertainty 50 ps, with a 5% derate on cells and nets.
-* Shift mode has ``clk`` alone at 40 ns, ``test_mode`` and ``scan_en`` held at 1 by case analysis.
+* Shift mode has ``clk`` alone at 40 ns, ``test_mode`` and ``scan_en`` held at 1 by case analysis. The kit's scan flops check their D pins whatever SCE is, so shift mode also times every functional path into a D pin. ``test_mode`` sets the clock muxes, clock gates and reset bypass alike in shift and capture, so these are the capture cycle's checks. The layout pads them for hold on each failing pin, aiming before routing at 0.1 ns of slack inside the die and 0.4 ns on paths from the pins for the tester, and at 0.1 ns after routing.
 * Exceptions: each clock crossing is bounded to one ``clk`` period (9.766 ns) with no hold check, and ``rst_n``, ``presetn``, ``test_mode`` and ``scan_en`` are bounded to 20 ns with no hold check. The constraint files give the reason of each.
 
 Partition
@@ -135,4 +135,4 @@ Every port between the top and a partition is registered on both sides. Each sid
 Open items
 ----------
 
-* Idle standard-cell power is 24.15% of the 64-user workload's (18.78 mW against 77.78 mW) against a limit of 18%. It is the only limit the design misses. The top's clock tree, the detector and the sample broadcast are what idle still spends (Idle power, second round, in ``runs/``).
+* Idle standard-cell power is 22.35% of the 64-user workload's (16.82 mW against 75.24 mW) against a limit of 18%. It is the only limit the design misses. The top's clock tree, the detector and the sample broadcast are what idle still spends (Idle power, third round, in ``runs/``).
