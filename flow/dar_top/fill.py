@@ -375,6 +375,9 @@ def main():
                 print(f"tiles {number}/{len(tiles)} after {time.time() - start:.0f} s", flush=True)
 
     # INSERT AND WRITE
+    # Tiles finish in any order, so they are inserted in the order of their
+    # corners, and the same layout gives the same file.
+    results.sort(key=lambda result: result[0])
     counts = {}
     for _, boxes, _, _ in results:
         for pair, found in boxes.items():
