@@ -30,15 +30,15 @@ Results
 
 Each kept attempt was judged on its routed copy with ``make power-breakdown power-check`` and ``make flat-timing``, and the first two with ``signoff run signoff/dar_top.toml --only slack,clocks,electrical``:
 
-========================================  ==========  ===============  ========
-Layout                                    Idle (mW)   Workload (mW)    Ratio
-========================================  ==========  ===============  ========
-Release 1.0                               18.781      77.779           24.15%
-Attempt 1, shift hold at the ends         18.215      77.141           23.61%
-Attempts 1 and 2, clock structure         18.133      77.053           23.53%
-Attempts 1, 2 and 5, partition chains     17.294      75.869           22.80%
-Attempts 1, 2, 5 and 6, priced placement  16.819      75.241           22.35%
-========================================  ==========  ===============  ========
+========================================  ==========  ===============  ========  ==================
+Layout                                    Idle (mW)   Workload (mW)    Ratio     Macros, idle / 64
+========================================  ==========  ===============  ========  ==================
+Release 1.0                               18.781      77.779           24.15%    16.406 / 63.630
+Attempt 1, shift hold at the ends         18.215      77.141           23.61%    16.406 / 63.630
+Attempts 1 and 2, clock structure         18.133      77.053           23.53%    16.406 / 63.630
+Attempts 1, 2 and 5, partition chains     17.294      75.869           22.80%    16.406 / 63.630
+Attempts 1, 2, 5 and 6, priced placement  16.819      75.241           22.35%    16.406 / 63.630
+========================================  ==========  ===============  ========  ==================
 
 By group, from ``make power-breakdown`` on release 1.0 and on the last row::
 
