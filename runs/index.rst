@@ -160,3 +160,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - n/a
      - idle 22.35% of the workload, from 24.15%; top 35,702 cells
+   * - ``release_1_1``
+     - both
+     - ``make release`` from a clean clone
+     - +0.283 (top), +1.715 (part)
+     - 0
+     - +0.059 (top), +0.122 (part)
+     - 0
+     - 0
+     - release 1.1 at da330cb; ``SIGNOFF PASS`` at both levels with the release bars; idle power 22.35%, not signed off
