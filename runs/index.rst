@@ -160,6 +160,60 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - n/a
      - idle 22.35% of the workload, from 24.15%; top 35,702 cells
+   * - ``idle_power_third_round``, attempt 1, shift hold at the ends
+     - top
+     - routed copy
+     - +0.337 (flat)
+     - 0
+     - +0.049 (flat)
+     - 0
+     - n/a
+     - idle 23.61%; shift hold cells from about 6,250 to 443; kept
+   * - ``idle_power_third_round``, attempt 2, clock structure
+     - top
+     - routed copy, sign-off subset
+     - +0.243
+     - 0
+     - +0.011
+     - 0
+     - n/a
+     - idle 23.53%; pclk test buffer in the tree stage, APB delay cells dropped, routed hold stage; kept
+   * - ``idle_power_third_round``, attempt 3, shallow detector branch
+     - top
+     - clock tree and global route
+     - -0.149 (GR)
+     - 0
+     - n/a
+     - 1 gcell
+     - n/a
+     - detector 0.45 ns earlier, tree capacitance +1.1%; dropped
+   * - ``idle_power_third_round``, attempt 4, tree builder settings
+     - top
+     - global route; one routed
+     - -0.284 (GR)
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - no setting lowered the tree's capacitance or power; dropped
+   * - ``idle_power_third_round``, attempt 5, partition SRAM clock chains
+     - part
+     - partition routed, sign-off subset
+     - +1.716 (part)
+     - 0
+     - +0.122 (part)
+     - 0
+     - n/a
+     - each partition 1.088 to 0.899 mW idle, chip 22.80%; kept
+   * - ``idle_power_third_round``, attempt 6, power-priced placement
+     - top
+     - routed copy, sign-off subset
+     - +0.283
+     - 0
+     - +0.059
+     - 0
+     - n/a
+     - top tree 5.79 to 5.27 mW idle, chip 22.35%; kept
    * - ``release_1_1``
      - both
      - ``make release`` from a clean clone
