@@ -49,7 +49,7 @@ ci: bench unit-part unit-part-cases unit-detect early-part equiv-part early-top 
 # sign-off runs plant faults in copies of their results. Each step runs even
 # when an earlier check fails, and the target fails at the end if any did.
 OWN_CHECKS := compare unit-part unit-part-cases unit-part-netlist unit-detect reset-check reset-check-netlist scan-check flat-timing \
-    power-check ir-check pad-order-check part-floorplan-check
+    power-check power-other-idle ir-check pad-order-check part-floorplan-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. A release run cannot write the record.

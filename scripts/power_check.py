@@ -147,6 +147,14 @@ def window(args):
     end = figures(log, "idle_end_ns")
     if end <= start:
         fail(f"{args.log}: idle window {start} to {end} ns is empty")
+    if args.same_length_as:
+        bounds = re.fullmatch(r"\+power_from_ns=(\d+) \+power_to_ns=(\d+)\n?",
+                              args.same_length_as.read_text() if args.same_length_as.is_file() else "")
+        if not bounds:
+            fail(f"{args.same_length_as}: no window of the form +power_from_ns=N +power_to_ns=N")
+        length = int(bounds.group(2)) - int(bounds.group(1))
+        if abs((end - start) - length) > args.tolerance_ns:
+            fail(f"{args.log}: idle window is {end - start:.0f} ns long, the one in {args.same_length_as} {length} ns")
     args.out.write_text(f"+power_from_ns={start:.0f} +power_to_ns={end:.0f}\n")
     print(f"idle window {start:.0f} to {end:.0f} ns, from {args.log}")
 
@@ -263,6 +271,35 @@ def ratio(args):
         sys.exit(1)
 
 
+# IDLE ON OTHER DATA
+# The idle test with other stimulus, against the check's workload. A report
+# equal to the check's idle report means that the run took the check's
+# activity, so it measured nothing new.
+def other(args):
+    reports = {"other idle": args.idle, "check's idle": args.check_idle, "workload": args.workload}
+    power = {name: read_power(path) for name, path in reports.items()}
+    for name, (_, _, share) in power.items():
+        if share < args.min_annotated:
+            fail(f"{name}: activity on {100 * share:.1f}% of the pins, below {100 * args.min_annotated:.0f}%")
+    if power["other idle"][1] == power["check's idle"][1]:
+        fail(f"{args.idle} has the power of {args.check_idle} in every row, so the run had the check's activity")
+
+    print(f"{'Group':<16}" + "".join(f"{name + ' mW':>18}" for name in reports))
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+        print(f"{group:<16}" + "".join(f"{1000 * power[name][1][group][3]:>18.3f}" for name in reports))
+    for name, path in reports.items():
+        print(f"standard-cell power, {name}: {1000 * power[name][0]:.3f} mW ({path})")
+    print("activity annotated: " + ", ".join(f"{name} {100 * power[name][2]:.1f}%" for name in reports) + " of the pins")
+    workload = power["workload"][0]
+    check_share = 100.0 * power["check's idle"][0] / workload
+    print(f"check's idle / workload: {check_share:.2f}%")
+    share = 100.0 * power["other idle"][0] / workload
+    verdict = "PASS" if share <= args.limit else "FAIL"
+    print(f"other idle / workload: {share:.2f}% (limit {args.limit:.0f}%): {verdict}")
+    if verdict != "PASS":
+        sys.exit(1)
+
+
 # BREAKDOWN BY HIERARCHY
 # Cells are grouped by level (the top or a partition), then into the clock
 # tree, clock gates, the flops of each unit by their register names, and the
@@ -349,6 +386,8 @@ def main():
     command = commands.add_parser("window")
     command.add_argument("log", type=Path)
     command.add_argument("out", type=Path)
+    command.add_argument("--same-length-as", type=Path, help="window file whose length this one must have")
+    command.add_argument("--tolerance-ns", type=float, default=2.0, help="both ends are rounded to whole ns")
     command.set_defaults(run=window)
 
     command = commands.add_parser("cut")
@@ -367,6 +406,14 @@ def main():
     command.add_argument("--limit", type=float, required=True)
     command.add_argument("--min-annotated", type=float, default=0.95)
     command.set_defaults(run=ratio)
+
+    command = commands.add_parser("other")
+    command.add_argument("--idle", type=Path, required=True)
+    command.add_argument("--check-idle", type=Path, required=True)
+    command.add_argument("--workload", type=Path, required=True)
+    command.add_argument("--limit", type=float, required=True)
+    command.add_argument("--min-annotated", type=float, default=0.95)
+    command.set_defaults(run=other)
 
     command = commands.add_parser("breakdown")
     command.add_argument("--idle", type=Path, required=True)

@@ -265,6 +265,17 @@ build = "python3 tests/faults/drop_power_total.py"
 command = "make power-check POWER_LIMIT_PCT=100 -o build/power/idle_power.rpt -o build/power/workload_power.rpt"
 says = "no Total row in the power table"
 
+# The judging step of power-other-idle, on the reports of its three power
+# runs. Its ratio is over the limit as the check's is, so the limit is raised
+# to 100% here too.
+[[fault]]
+name = "other_idle_report_cut"
+build = "python3 tests/faults/cut_other_idle_report.py"
+command = """\
+    make power-other-idle POWER_LIMIT_PCT=100 -o build/power/other_idle_power.rpt \
+    -o build/power/idle_power.rpt -o build/power/workload_power.rpt"""
+says = "no Macro, Pad, Total row in the power table"
+
 [[fault]]
 name = "prdata_pads_swapped"
 patch = "tests/faults/pad_swap.patch"
