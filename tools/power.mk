@@ -93,18 +93,38 @@ $(POWER_DIR)/ir:
 	mkdir -p $@
 
 # IDLE WINDOW FROM THE RTL
-$(POWER_DIR)/idle_window.txt: $(POWER_RTL) $(POWER_BENCH) rtl/kit/ihp/sim.f scripts/power_check.py
-	@mkdir -p $(POWER_DIR)
+# An RTL run starts again only when the content of its inputs, its options or
+# the simulator's version change. Its stamp holds all three and is rewritten
+# only when they differ, and the window file only when it comes out
+# different, so that the netlist runs keep their dates. The marker is touched
+# only after a whole run, so a run that failed starts again at the next make.
+POWER_KIT_SIM := $(addprefix rtl/kit/ihp/,$(filter-out -% +% $$%,$(shell cat rtl/kit/ihp/sim.f)))
+POWER_RTL_INPUTS = $(POWER_RTL) $(POWER_BENCH) rtl/kit/ihp/sim.f $(POWER_KIT_SIM) scripts/power_check.py
+
+# $(call sim_stamp,FILES,OPTIONS) writes the stamp of one RTL run.
+sim_stamp = { $(POPPY) --version && echo '$(2)' && sha256sum $(1); } > $@.new && $(call keep_same,$@)
+
+$(POWER_DIR)/rtl_idle.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(call sim_stamp,$(POWER_RTL_INPUTS),--top dar_tb +test=idle)
+
+$(POWER_DIR)/rtl_idle.done: $(POWER_DIR)/rtl_idle.stamp $(if $(wildcard $(POWER_DIR)/idle_window.txt),,FORCE)
 	@printf '%s\n' $(POWER_RTL) '-F rtl/kit/ihp/sim.f' $(POWER_BENCH) > $(POWER_DIR)/rtl_idle.f
 	$(call power_sim,rtl_idle,$(POWER_DIR)/rtl_idle.f,--top dar_tb +test=idle)
-	$(PYTHON) scripts/power_check.py window $(POWER_DIR)/rtl_idle.log $@.new
-	@$(call keep_same,$@)
+	$(PYTHON) scripts/power_check.py window $(POWER_DIR)/rtl_idle.log $(POWER_DIR)/idle_window.txt.new
+	@$(call keep_same,$(POWER_DIR)/idle_window.txt)
+	@touch $@
+
+$(POWER_DIR)/idle_window.txt: $(POWER_DIR)/rtl_idle.done ;
 
 # IDLE ACTIVITY FOR THE LAYOUT
 # The top's placement and repairs price the power of the idle test, played
 # from its ports, so the RTL runs the idle test through the harness over the
 # same window as the check.
-$(TOP_POWER_TEST): $(POWER_DIR)/idle_window.txt $(POWER_RTL) $(POWER_BENCH) rtl/kit/ihp/sim.f tests/power/power_harness.sv
+$(POWER_DIR)/rtl_idle_dump.stamp: $(POWER_DIR)/idle_window.txt FORCE
+	@$(call sim_stamp,$(POWER_RTL_INPUTS) tests/power/power_harness.sv $(POWER_DIR)/idle_window.txt,--top power_harness +test=idle)
+
+$(TOP_POWER_TEST): $(POWER_DIR)/rtl_idle_dump.stamp
 	@mkdir -p $(@D)
 	@printf '%s\n' $(POWER_RTL) '-F rtl/kit/ihp/sim.f' $(POWER_BENCH) tests/power/power_harness.sv > $(POWER_DIR)/rtl_idle_dump.f
 	rm -f $@
@@ -162,6 +182,45 @@ power-breakdown: $(POWER_DIR)/idle_cells.rpt $(POWER_DIR)/workload_cells.rpt
 	$(PYTHON) scripts/power_check.py breakdown --idle $(POWER_DIR)/idle_cells.rpt \
 	    --workload $(POWER_DIR)/workload_cells.rpt $(POWER_DIR)/in/dar_top.v $(POWER_DIR)/in/dar_part.v
 
+# IDLE ON OTHER DATA
+# The idle test once more with the plusargs of tests/power/other_idle.args,
+# which give it its own noise and users and a sample clock that slips a clk
+# cycle now and then. The detector's passes then meet other samples at other
+# points of its search, and no layout step has priced this activity. The run
+# is judged against the check's workload report and limit.
+POWER_OTHER_IDLE = +test=idle $(shell cat tests/power/other_idle.args)
+
+$(POWER_DIR)/rtl_other_idle.stamp: tests/power/other_idle.args FORCE
+	@mkdir -p $(@D)
+	@$(call sim_stamp,$(POWER_RTL_INPUTS),--top dar_tb $(POWER_OTHER_IDLE))
+
+$(POWER_DIR)/rtl_other_idle.done: $(POWER_DIR)/rtl_other_idle.stamp $(POWER_DIR)/idle_window.txt \
+    $(if $(wildcard $(POWER_DIR)/other_idle_window.txt),,FORCE)
+	@printf '%s\n' $(POWER_RTL) '-F rtl/kit/ihp/sim.f' $(POWER_BENCH) > $(POWER_DIR)/rtl_other_idle.f
+	$(call power_sim,rtl_other_idle,$(POWER_DIR)/rtl_other_idle.f,--top dar_tb $(POWER_OTHER_IDLE))
+	$(PYTHON) scripts/power_check.py window $(POWER_DIR)/rtl_other_idle.log $(POWER_DIR)/other_idle_window.txt.new \
+	    --same-length-as $(POWER_DIR)/idle_window.txt
+	@$(call keep_same,$(POWER_DIR)/other_idle_window.txt)
+	@touch $@
+
+$(POWER_DIR)/other_idle_window.txt: $(POWER_DIR)/rtl_other_idle.done ;
+
+$(POWER_DIR)/other_idle.vcd: $(POWER_DIR)/netlist.f $(POWER_DIR)/other_idle_window.txt $(POWER_BENCH) \
+    tests/power/power_harness.sv tests/power/other_idle.args
+	rm -f $@
+	$(call power_sim,other_idle,$<,--top power_harness -nospecify $(POWER_OTHER_IDLE) +power_dump=$@.new \
+	    $$(cat $(POWER_DIR)/other_idle_window.txt))
+	$(PYTHON) scripts/power_check.py cut --test idle --log $(POWER_DIR)/other_idle.log --vcd $@.new --out $@ \
+	    $$(sed -e 's/+power_from_ns=/--start /' -e 's/+power_to_ns=/--end /' $(POWER_DIR)/other_idle_window.txt) \
+	    || { rm -f $@.new $@; exit 1; }
+	rm $@.new
+
+power-other-idle: $(POWER_DIR)/other_idle_power.rpt $(POWER_DIR)/idle_power.rpt $(POWER_DIR)/workload_power.rpt
+	@echo "inputs:"; cat $(POWER_DIR)/in/inputs.txt
+	@echo "other idle plusargs: $(POWER_OTHER_IDLE)"; cat $(POWER_DIR)/other_idle_window.txt
+	$(PYTHON) scripts/power_check.py other --idle $(POWER_DIR)/other_idle_power.rpt \
+	    --check-idle $(POWER_DIR)/idle_power.rpt --workload $(POWER_DIR)/workload_power.rpt --limit $(POWER_LIMIT_PCT)
+
 # QUICK ESTIMATE
 # Both synthesized netlists, with ideal clocks and no parasitics, in a folder
 # of their own. It leaves out the clock trees, so it follows changes of the
@@ -207,6 +266,6 @@ ir-check: $(IR_PARTS:%=$(IR_DIR)/%.log) $(IR_TOP_RUN)
 	    --supply $(IR_SUPPLY_V) --part-limit $(IR_PART_LIMIT_PCT) --top-limit $(IR_TOP_LIMIT_PCT) \
 	    --total-limit $(IR_TOTAL_LIMIT_PCT)
 
-.NOTPARALLEL: power-check power-breakdown power-estimate ir-check
-.PHONY: power-check power-breakdown power-estimate ir-check FORCE
+.NOTPARALLEL: power-check power-breakdown power-other-idle power-estimate ir-check
+.PHONY: power-check power-breakdown power-other-idle power-estimate ir-check FORCE
 FORCE:
