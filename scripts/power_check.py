@@ -304,7 +304,7 @@ def other(args):
 # Cells are grouped by level (the top or a partition), then into the clock
 # tree, clock gates, the flops of each unit by their register names, and the
 # logic, which a flat netlist cannot place in a unit.
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clk_trunk|clk_tap_|clk_test_spur|sram_clock_)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clk_trunk|clk_test_spur|sram_clock_)")
 FLOP = re.compile(r"^sg13g2_(s?dfr\w*|dllrq_\d+)$")
 GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 NOT_STANDARD = re.compile(r"^(RM_IHPSG13_\w+|sg13g2_IOPad\w+|bondpad_\w+)$")

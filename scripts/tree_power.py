@@ -7,7 +7,7 @@ from pathlib import Path
 
 # Names that the flow gives the top's clock buffers: the tree builder's
 # buffers and loads, the trunk, the test spur and its delay buffers.
-CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|clk_trunk|clk_tap_|clk_test_|sram_clock_)")
+CLOCK_BUFFER = re.compile(r"^(clkbuf_|clkload|clk_trunk|clk_test_|sram_clock_)")
 HEADER = (
     re.compile(r"^\s*Internal\s+Switching\s+Leakage\s+Total\s*$"),
     re.compile(r"^\s*Power\s+Power\s+Power\s+Power \(Watts\)\s*$"),

@@ -51,7 +51,6 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers
-source $::env(TRUNK_HOOK)
 global_route -congestion_report_file $reports_dir/6_congestion_first.rpt -allow_congestion -verbose
 
 # REPAIR ON GLOBAL ROUTES

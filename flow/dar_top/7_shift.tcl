@@ -15,7 +15,6 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers
-source $::env(TRUNK_HOOK)
 global_route -allow_congestion
 estimate_parasitics -global_routing
 

@@ -173,22 +173,9 @@ set repair_cap_margin   20
 # whatever the estimate says.
 set repair_wire_length  1000            ;# um
 
-# CLOCK TRUNK
-set trunk_master      sg13g2_buf_16
-set trunk_ndr         *2                ;# width and spacing of the pad's wire and the arms
-set tap_master        sg13g2_buf_8
-# Gates of the groups that have no work in idle, each moved beside its tap.
-set idle_gates {
-    u_ctrl.u_alloc.u_gate.u_cell u_ctrl.u_dir.u_gate.u_cell u_ctrl.u_recport.u_gate.u_cell
-    u_ctrl.u_regs.u_gate.u_cell u_ctrl.u_apb.u_core_gate.u_cell u_symq.u_collect_gate.u_cell
-}
-set tap_coarse_master sg13g2_dlygate4sd3_1
-set tap_coarse_least  0.8               ;# ns, the least gap that takes a delay cell
-set tap_delay_master  sg13g2_buf_2
-set tap_cells_max     16
-set tap_tolerance     0.04              ;# ns at the slow corner, about half a delay buffer
-
 # CLOCK TREE
+set trunk_master      sg13g2_buf_16
+set trunk_ndr         *2                ;# width and spacing of the pad's wire
 set clock_muxes       {u_clkrst.u_mux_smp.u_cell u_clkrst.u_mux_pclk.u_cell u_clkrst.u_mux_sym.u_cell}
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16

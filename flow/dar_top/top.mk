@@ -11,22 +11,21 @@ TOP_PART_LEF ?= $(TOP_PART_VIEWS)/dar_part.lef
 TOP_PART_LIBS ?= $(TOP_PART_VIEWS)/dar_part_slow.lib $(TOP_PART_VIEWS)/dar_part_typ.lib $(TOP_PART_VIEWS)/dar_part_fast.lib
 TOP_PART_GDS ?= build/dar_part/final.gds
 TOP_THREADS ?= 8
-TOP_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_trunk 5_cts 6_global_route 7_shift 8_route 8_eco 8_hold 9_final
+TOP_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_cts 6_global_route 7_shift 8_route 8_eco 8_hold 9_final
 TOP_COMMON := flow/dar_top/settings.tcl flow/dar_top/load.tcl constraints/dar_top.sdc constraints/clock_io.tcl \
     $(TOP_PART_LEF) $(TOP_PART_LIBS)
 # The idle test's activity, simulated on the RTL, which placement and the
 # repairs on global routes price.
 TOP_POWER_TEST ?= build/power/idle_rtl.vcd
 TOP_SCRIPTS_4_place := flow/dar_top/stitch.tcl $(TOP_POWER_TEST) $(PNR_POWER_HOOK)
-TOP_SCRIPTS_6_global_route := flow/dar_top/pin_repair.tcl $(TOP_POWER_TEST) $(PNR_POWER_HOOK) $(PNR_TRUNK_HOOK)
-TOP_SCRIPTS_7_shift := flow/dar_top/pin_repair.tcl $(PNR_TRUNK_HOOK)
+TOP_SCRIPTS_6_global_route := flow/dar_top/pin_repair.tcl $(TOP_POWER_TEST) $(PNR_POWER_HOOK)
+TOP_SCRIPTS_7_shift := flow/dar_top/pin_repair.tcl
 TOP_SCRIPTS_8_eco := flow/dar_top/pin_repair.tcl
 TOP_SCRIPTS_8_hold := flow/dar_top/pin_repair.tcl
 PYTHON_EXE ?= python3
 
 TOP_ENV = RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) PART_LEF=$(TOP_PART_LEF) PART_LIBS="$(TOP_PART_LIBS)" \
-    POWER_TEST=$(TOP_POWER_TEST) POWER_HOOK=$(PNR_POWER_HOOK) TRUNK_HOOK=$(PNR_TRUNK_HOOK) \
-    TRUNK_NETS=$(TOP_RESULTS)/trunk_nets.txt
+    POWER_TEST=$(TOP_POWER_TEST) POWER_HOOK=$(PNR_POWER_HOOK)
 
 # STAGES
 # As for the partition, a stage runs again only when the content of its
@@ -54,7 +53,7 @@ endef
 
 TOP_INPUTS := $(TOP_NETLIST)__flow/dar_top/pad_order.csv \
     $(patsubst %,$(TOP_RESULTS)/%.odb,$(filter-out 9_final,$(TOP_STAGES)))
-$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval $(call top_stage,$(word $(index),$(TOP_STAGES)),$(subst __, ,$(word $(index),$(TOP_INPUTS))))))
+$(foreach index,1 2 3 4 5 6 7 8 9 10 11,$(eval $(call top_stage,$(word $(index),$(TOP_STAGES)),$(subst __, ,$(word $(index),$(TOP_INPUTS))))))
 
 $(TOP_RESULTS)/%.odb: private PNR_THREADS = $(TOP_THREADS)
 
