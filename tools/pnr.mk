@@ -8,6 +8,3 @@ pnr_run = $(LAYPNR) -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # Script that has the session's later steps price the idle test's power.
 PNR_POWER_HOOK := tools/pnr_power.tcl
-
-# Script that keeps the clock trunk's arms on the upper layers.
-PNR_TRUNK_HOOK := tools/pnr_trunk.tcl
