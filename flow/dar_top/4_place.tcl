@@ -83,6 +83,42 @@ foreach {name patterns from_um to_um} $place_regions {
         error "regions: $name holds no flop"
     }
 }
+
+# BROADCAST STAGES
+# Each stage's registers drive the bc_ pins of one partition, and the placer
+# drew stages 2 and 3 west beside stage 1, so their buses crossed the spine
+# twice. A region above each partition's pins holds its stage and the
+# stage's clock gate.
+foreach part $part_instances {
+    set xs {}
+    set stage {}
+    foreach iterm [[$block findInst $part] getITerms] {
+        if {![string match bc_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lappend xs [lindex [$iterm getAvgXY] 1]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $scan_flops} {
+            error "regions: $part/[[$iterm getMTerm] getName] is not driven by a flop"
+        }
+        set flop [$driver getInst]
+        lappend stage $flop
+        set gate [[[[$flop findITerm CLK] getNet] getFirstOutput] getInst]
+        if {[[$gate getMaster] getName] eq $clock_gate_master} {
+            lappend stage $gate
+        }
+    }
+    set xs [lsort -integer $xs]
+    set region [odb::dbRegion_create $block ${part}_stage]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[lindex $xs 0] - round($stage_margin * $dbu)}] $spine_ly \
+        [expr {[lindex $xs end] + round($stage_margin * $dbu)}] [expr {$spine_ly + round($stage_depth * $dbu)}]
+    set group [odb::dbGroup_create $region ${part}_stage]
+    foreach inst [lsort -unique $stage] {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+    }
+}
 join_groups $block $region_rounds
 foreach group [$block getGroups] {
     puts [format "regions: %s holds %d cells" [$group getName] [llength [$group getInsts]]]

@@ -145,6 +145,8 @@ set place_regions {
 # clock gates were in. The reset of clk is synchronized where the south
 # pads' nets enter the spine, so that its branches to the four partitions
 # start in the middle.
+set stage_margin 100.0                    ;# um beyond a partition's bc_ pins
+set stage_depth  200.0                    ;# um above the spine's south edge
 set region_rounds 8
 set region_net_limit 16                 ;# pins; larger nets label no cell
 set south_buffer_master  sg13g2_buf_16
