@@ -77,8 +77,8 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $cts_buffers -root_buf $cts_
 # PCLK TEST INPUT
 # In shift mode the pclk mux takes clk from the test clock spur beside the
 # root, so the APB port registers would lead the other port registers by
-# about 1.2 ns. One buffer on the mux's test input, put in behind the trees
-# so that the spur's tree does not balance it away, moves them later.
+# about 1.2 ns. One delay cell on the mux's test input, put in behind the
+# trees so that the spur's tree does not balance it away, moves them later.
 set mux [$block findInst $pclk_test_mux]
 set mux_box [$mux getBBox]
 set delay_cell [insert_buffer -load_pins [list [$mux getName]/A1] -buffer_cell $pclk_test_delay \
