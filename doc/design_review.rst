@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below was shown by a failing case, and the plan was changed as stated. The last column names the test or run that covers the fix.
 
-R11 to R16 come from a second reading of the plan and the requirements, and R17 from the first idle power measurement. R18 is the detector's rework for idle power, and R19 to R21 come from its review, which ran the old and the new detector in lockstep on full-scale, zero and random samples and planted nine faults in the new one. Each was turned into a directed test and run on the design as built. Those that held only for the plan say so, and their tests stay in.
+R11 to R16 come from a second reading of the plan and the requirements, and R17 from the first idle power measurement. R18 is the detector's rework for idle power, and R19 to R21 come from its review, which ran the old and the new detector in lockstep on full-scale, zero and random samples and planted nine faults in the new one. R22 to R26 come from a review of the fourth round on idle power, which planned a clock trunk for the top. R22 and R25 were shown by the round's measurements. R23, R24 and R26 are hazards that no run showed failing, and their rows name the runs that show them closed. Each was turned into a directed test and run on the design as built. Those that held only for the plan say so, and their tests stay in.
 
 The ``preamble_once`` run also showed a fault of the RTL rather than the plan. The top granted a partition again in the cycle after a take, on a ``pq_valid`` that still showed the report just taken, and acknowledged the next report one cycle before it appeared, so that report was lost without a count. The top now waits two cycles, as the interface document states, and testbench run ``report_collection`` covers it.
 
@@ -121,3 +121,28 @@ The ``preamble_once`` run also showed a fault of the RTL rather than the plan. T
      - low
      - The unit testbench runs in CI and in the own checks.
      - ``make unit-detect``
+   * - R22
+     - The trunk's saving was estimated from the tree's levels above the leaf buffers (2.7 mW) and booked as shared by both runs. Most of those levels belong to single groups below their gates, which a trunk does not replace.
+     - medium
+     - The trunk was judged on routed copies by the tree report and the power check, before and after. The cells above the groups fell from 1.78 to 1.30 to 1.46 mW, but the taps' balancing cells took more, and the flow keeps the tree builder's tree.
+     - tree report and power check of the release layout and of three trunk copies (Idle power, fourth round)
+   * - R23
+     - With the gated trees starting at the taps, a gate whose enable is fed from a gated flop, or the APB request synchronizer on a gated branch, would leave ``pready`` low on a host access in idle.
+     - high
+     - Synchronizers and every flop that feeds a gate's enable stay on the tap's free branch. No gate was added to the RTL.
+     - the power check's idle run on each routed netlist, trunk copies included, whose testbench writes ``CTRL`` and reads ``THRESHOLD``, ``ARRIVALS`` and ``STATUS`` with no user live and must end with ``BENCH PASS``
+   * - R24
+     - Equal taps would leave the top's flops 0.5 to 1.3 ns ahead of the partitions' flops, failing hold on ``rec_`` and ``lane_en`` at the fast corner and taking the output budget on ``pq_`` at the slow corner.
+     - high
+     - Every partition pin counts with its view's insertion delay in the taps' one depth target. On the trunk copy the pins led the top's flops by 1.20 to 1.73 ns, against 1.28 to 1.79 ns with the tree builder.
+     - corner reports of the trunk copy (setup +0.923 ns slow, hold +0.108 ns fast); for the kept tree, flat timing and the sign-off's slack in both modes at both corners
+   * - R25
+     - The planned changes did not add up to the bar. The tree, the detector and the broadcast spend nearly as much in the workload as in idle, so their savings count only 82% toward it.
+     - medium
+     - One table keeps each change's estimate in both runs, how it was made and what was measured. The release is planned as a miss.
+     - the estimates table (Idle power, fourth round)
+   * - R26
+     - The trunk's east-west segments on Metal5 could overflow the control region's west edge, where the horizontal layers keep no global-route reserve.
+     - low
+     - The arms take a double-width rule on Metal5 and TopMetal1 through a router hook.
+     - global route of the trunk copy: about 1.9 mm of each arm on Metal5 and no gcell over capacity

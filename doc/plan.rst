@@ -109,7 +109,7 @@ Partition. A bank does not fit above a ring (385 + 784 um of macros against 1189
 
 The partition's grid is on Metal5 and TopMetal1, and signals route on Metal1 to Metal5. Metal5 straps cross the rings' upright Metal4 supply pins. An upright bank's Metal4 supply pins run horizontally, like Metal5, so TopMetal1 straps cross them instead, with stacked vias: one VDD strap over the short ``VDD!`` pins and one over the ``VDDARRAY!`` pins.
 
-Top. The four partitions stand in a row, west to east, with channels of at most 40 um. A spine north of the row, between the partitions' pin edges and the north pads, holds the top's logic. Input capture and the detector with its history RAM sit at the west end, the allocator, directory and APB slave at the centre under the APB pads, and the symbol queue and output stage at the east end. The broadcast bus runs along the spine and stops at each partition. The ``clk`` trunk comes up from the south pad through the central channel to the spine. TopMetal2 carries the core ring and straps over the partitions, joined to their TopMetal1 pins by a macro grid. The top routes signals up to TopMetal1.
+Top. The four partitions stand in a row, west to east, with channels of at most 40 um. A spine north of the row, between the partitions' pin edges and the north pads, holds the top's logic. Input capture and the detector with its history RAM sit at the west end, the allocator, directory and APB slave at the centre under the APB pads, and the symbol queue and output stage at the east end. The broadcast word bus runs along the spine and stops at each partition, where a placement region holds that partition's stage registers and their clock gate over its ``bc_`` pins. The ``clk`` trunk comes up from the south pad through the central channel to the spine. TopMetal2 carries the core ring and straps over the partitions, joined to their TopMetal1 pins by a macro grid. The top routes signals up to TopMetal1.
 
 The die is pad-limited. IHP I/O cells are 80 um wide and 180 um deep, and each side also loses 70 um of bond pad and 70 um of seal margin outside the cells. The north side carries 82 APB signals and 12 supply pads, 94 cells at an 81 um pitch with their fillers, so the die is 8254 um wide. The west side carries 34 signals and 8 supply pads, 42 cells, which sets the height at 4042 um. The core lies 60 um inside the pads, 7494 x 3277 um, and holds the row of four partitions (6780 um with three channels of 39.96 um) with 357 um to spare at each end. The pad order is in its own document (Pad order).
 
@@ -117,6 +117,7 @@ Timing across the hierarchy
 ---------------------------
 
 * Every path between the top and a partition (``bc_``, ``rec_``, ``lane_en``, ``pq_``) is registered on both sides. A partition input register sees the top's launch at the top's insertion delay and captures at the partition pin's arrival plus its own insertion. The top balances the partition clock pins to its own flops with the insertion delay of the partition's timing view.
+* The ``clk`` tree has one root where the central channel meets the spine, and the tree builder balances every group below it. A partition's flops see its pin's arrival plus the partition's insertion delay, 1.55 to 1.61 ns at the slow corner and 0.65 to 0.68 ns at the fast corner (the views' ``max_clock_tree_path`` at clock slews up to 0.1 ns), so the pins must lead the top's flops by about that delay. On the routed copy of the fourth round on idle power the pins arrive at 4.40 to 4.55 ns and the top's flops at 5.84 to 6.19 ns, at the slow corner. A designed trunk with a tap at each partition pin and at each group, every tap brought to that one target, was built and routed, and it took 0.7 ns off the insertion delay but drew more power than the tree, because the shallow groups need delay cells to reach the deep ones (Idle power, fourth round).
 * ``lane_en`` drives the lane clock gates at the partition's root, where the clock arrives earliest. It enters through a flop on the free-running clock beside the gate, so the only long path ends at an ordinary flop, and the allocator computes the enables a cycle ahead.
 * The known long paths are the clock-gate enables, the SRAM reads and the first-free search. Placed timing at the slow corner, with scan, gates, 5% OCV and 3% uncertainty, must come within 5% of the period (``clk`` WNS no worse than -0.49 ns) before the layout work goes on.
 
@@ -128,7 +129,7 @@ Idle is input streaming, the detector running and no users. All eight lane clock
 The lane gates alone leave idle far above that, so every unit that can wait has a clock gate of its own, always the kit's gate wrapper:
 
 * Partition: each sequencer with its context bank, the loop filter, the formatter, the handoff queue, the ring write bus of the input register, the level inputs of the input register (lane enables, live flags, valid bits and ready), which take a clock only when one of them changes, and the record fields of the input register together with the host request and the boundary responses.
-* Top: the allocator, the register block, the directory's write registers, the record ports with their handoff queues, the core side of the APB slave, both sides of the symbol queue, the broadcast's word and stage registers, and the detector's sample pairs, window totals, per-phase sums, snapshot, scan stages, holdoff counters and reports.
+* Top: the allocator, the register block, the directory's write registers, the record ports with their handoff queues, the core side of the APB slave, both sides of the symbol queue, the broadcast's word and stage registers, and the detector's history fill count, pass fields, sample pairs, window totals, per-phase sums, snapshot, scan stages, holdoff counters and reports.
 
 Each enable is high whenever a register behind its gate could change, so a gate never changes what a register holds when it is read. Every gate in front of flops with a reset value also opens in reset, so that they see clock edges there, and every gate opens in test mode for scan. The gates of the detector's sums and snapshot, whose flops have no reset, stay closed in reset. Beside the gates the sequencer fetches only live records, and registers that are read only with a valid bit load only with it.
 

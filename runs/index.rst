@@ -223,3 +223,57 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - release 1.1 at da330cb; ``SIGNOFF PASS`` at both levels with the release bars; idle power 22.35%, not signed off
+   * - ``idle_power_fourth_round_analysis``
+     - top
+     - reading of the release 1.1 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - detector 6.74 mW of 16.82 mW idle; findings D1 to D7 and B1 estimated at 1.7 to 2.8 mW in both runs, short of 4.0 mW
+   * - ``idle_power_fourth_round``, clock trunk 1, a tap per module
+     - top
+     - routed copy, corner reports
+     - +0.820 (corner)
+     - 0
+     - +0.097 (corner)
+     - 0
+     - 0
+     - idle 22.74%; tree 5.73 mW against 5.40 mW; dropped
+   * - ``idle_power_fourth_round``, clock trunk 2, a tap per node
+     - top
+     - routed copy, corner reports
+     - +0.334 (corner)
+     - 0
+     - +0.097 (corner)
+     - 0
+     - 0
+     - idle 22.56%; tree 5.51 mW; dropped
+   * - ``idle_power_fourth_round``, clock trunk 3, idle gates at their taps
+     - top
+     - global route; with the stages, routed copy
+     - +0.923 (corner, with the stages)
+     - 0
+     - +0.108 (corner, with the stages)
+     - 1 gcell without the stages, 0 with them
+     - 0
+     - idle 22.84% with the stages, 0.58 mW above the tree builder's tree; dropped
+   * - ``idle_power_fourth_round``, smaller buffers in the gated trees
+     - top
+     - routed copy, corner reports
+     - +0.824 (corner)
+     - 0
+     - +0.087 (corner)
+     - 0
+     - 0
+     - idle 22.62% with the stages; tree 5.66 mW against 5.33 mW; dropped
+   * - ``idle_power_fourth_round``, broadcast stages at their partitions
+     - top
+     - routed copy, corner reports and sign-off subset
+     - +0.932 (corner), +0.376 (sign-off)
+     - 0
+     - +0.101 (corner), +0.042 (sign-off)
+     - 0
+     - 0
+     - idle 22.28%; shift-mode port skew 1.203 ns over 1.2 ns, closed by a delay cell on the pclk test input; kept
