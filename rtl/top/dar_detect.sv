@@ -20,6 +20,7 @@ module dar_detect
   // HISTORY
   logic [5:0]  fill_count;
   logic        history_full;
+  logic        fill_clk;
   logic [8:0]  cycle;
   logic        pass_start;
   logic [7:0]  start_time;
@@ -29,10 +30,17 @@ module dar_detect
 
   assign history_full = (fill_count == 6'd40);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dar_clk_gate u_fill_gate (
+    .clk     (clk),
+    .en      ((tick && !history_full) || !rst_n),
+    .test_en (test_mode),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_count <= '0;
-    end else if (tick && !history_full) begin
+    end else begin
       fill_count <= fill_count + 6'd1;
     end
   end
@@ -43,11 +51,14 @@ module dar_detect
   assign read_time = pass_start ? start_time : next_time;
 
   logic [7:0] issue_start;          // tau0 of the pass being read
-  logic [1:0] issue_pair;
   logic [1:0] issue_group;
   logic       issue_ready;
   logic       issue_valid;
   logic [4:0] issue_index;
+  logic [7:0] snap_start;           // tau0 of the pass being judged
+  logic       snap_ready;
+  logic       acc_done;             // part and total hold a whole pass
+  logic       pass_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -55,21 +66,42 @@ module dar_detect
       next_time <= '0;
       issue_valid <= 1'b0;
       issue_index <= '0;
-      issue_start <= '0;
-      issue_pair <= '0;
-      issue_group <= '0;
-      issue_ready <= 1'b0;
     end else begin
       cycle <= cycle + 9'd1;
       next_time <= read_time + 8'd1;
       issue_valid <= 1'b1;
       issue_index <= cycle[4:0];
-      if (pass_start) begin
-        issue_start <= start_time;
-        issue_pair <= cycle[6:5];
-        issue_group <= cycle[8:7];
-        issue_ready <= history_full;
-      end
+    end
+  end
+
+  // PASS FIELDS
+  // A pass is judged early in the next one, so the start and ready bit of
+  // the pass just read move up at each pass start, and the judged pair and
+  // group are taken from the counter. issue_group stays a register, because
+  // the chip lookup in the last cycle of a pass needs it after the counter
+  // has moved on.
+  dar_clk_gate u_pass_gate (
+    .clk     (clk),
+    .en      (pass_start || !rst_n),
+    .test_en (test_mode),
+    .gclk    (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_start <= '0;
+      issue_group <= '0;
+      issue_ready <= 1'b0;
+      snap_start <= '0;
+      snap_ready <= 1'b0;
+      acc_done <= 1'b0;
+    end else begin
+      issue_start <= start_time;
+      issue_group <= cycle[8:7];
+      issue_ready <= history_full;
+      snap_start <= issue_start;
+      snap_ready <= issue_ready;
+      acc_done <= issue_valid;
     end
   end
 
@@ -170,11 +202,6 @@ module dar_detect
   logic [7:0]                 part_load;
   logic [7:0]                 part_clk;
   logic                       total_clk;
-  logic [1:0] acc_pair;
-  logic [1:0] acc_group;
-  logic [7:0] acc_start;
-  logic       acc_ready;
-  logic       acc_done;              // part and total hold a whole pass
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -235,35 +262,18 @@ module dar_detect
     assign part[k] = sum;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_pair <= '0;
-      acc_group <= '0;
-      acc_start <= '0;
-      acc_ready <= 1'b0;
-      acc_done <= 1'b0;
-    end else if (acc_load && acc_first) begin
-      acc_pair <= issue_pair;
-      acc_group <= issue_group;
-      acc_start <= issue_start;
-      acc_ready <= issue_ready;
-      acc_done <= 1'b1;
-    end
-  end
-
   // SNAPSHOT
   // The sums are copied out as the next pass starts and read out one phase per cycle.
   logic [7:0][1:0][1:0][11:0] snap_part;
   logic [1:0][1:0][12:0]      snap_total;
   logic [1:0] snap_pair;
   logic [1:0] snap_group;
-  logic [7:0] snap_start;
-  logic       snap_ready;
   logic       scan_active;
   logic [2:0] scan_phase;
   logic       snap_load;
 
   assign snap_load = acc_load && acc_first && acc_done;
+  assign {snap_group, snap_pair} = cycle[8:5] - 4'd1;   // the pass before the one being read
 
   // SCAN CLOCKS
   // The snapshot is clocked only when it loads. The scan counters and the
@@ -296,17 +306,9 @@ module dar_detect
 
   always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_pair <= '0;
-      snap_group <= '0;
-      snap_start <= '0;
-      snap_ready <= 1'b0;
       scan_active <= 1'b0;
       scan_phase <= '0;
     end else if (snap_load) begin
-      snap_pair <= acc_pair;
-      snap_group <= acc_group;
-      snap_start <= acc_start;
-      snap_ready <= acc_ready;
       scan_active <= 1'b1;
       scan_phase <= '0;
     end else if (scan_active) begin
@@ -463,7 +465,7 @@ module dar_detect
 
   dar_clk_gate u_hold_gate (
     .clk     (clk),
-    .en      (judge || (tick && |hold) || !rst_n),
+    .en      ((|fire) || (tick && |hold) || !rst_n),
     .test_en (test_mode),
     .gclk    (hold_clk)
   );
