@@ -92,6 +92,26 @@ unit-detect:
 	@cp tests/unit/tb_detect.f $(SIM_OUT)/detect/files.f
 	$(call sim_run,detect,tb_detect,,PASS)
 
+# DETECTOR LOCKSTEP
+# The detector beside that of release 1.1 on one stimulus, with both outputs
+# compared in every cycle. DETECT_RTL stands in for the current detector, so
+# that a changed copy can be run.
+DETECT_REF ?= da330cb
+DETECT_RTL ?= rtl/top/dar_detect.sv
+
+unit-detect-lockstep:
+	$(call need_files,detect_lockstep,$(DETECT_RTL))
+	@mkdir -p $(SIM_OUT)/detect_lockstep
+	git show $(DETECT_REF):rtl/top/dar_detect.sv > $(SIM_OUT)/detect_lockstep/reference.sv
+	sed 's/^module dar_detect$$/module dar_detect_ref/' $(SIM_OUT)/detect_lockstep/reference.sv \
+	    > $(SIM_OUT)/detect_lockstep/dar_detect_ref.sv
+	@grep -q '^module dar_detect_ref$$' $(SIM_OUT)/detect_lockstep/dar_detect_ref.sv \
+	    || { echo "detect_lockstep: FAIL, no module dar_detect in $(DETECT_REF):rtl/top/dar_detect.sv"; exit 1; }
+	@printf '%s\n' rtl/dar_pkg.sv rtl/kit/ihp/dar_clk_gate.sv rtl/kit/ihp/dar_ram_hist.sv $(DETECT_RTL) \
+	    $(SIM_OUT)/detect_lockstep/dar_detect_ref.sv '-F rtl/kit/ihp/sim.f' tests/unit/tb_detect_lockstep.sv \
+	    > $(SIM_OUT)/detect_lockstep/files.f
+	$(call sim_run,detect_lockstep,tb_detect_lockstep,,tb_detect_lockstep: PASS)
+
 # PARTITION NETLIST
 # The same testbench on the synthesized partition, from an unknown start.
 unit-part-netlist:
@@ -101,7 +121,7 @@ unit-part-netlist:
 	    $(RESET_PART_NETLIST) $(KIT_SRAM_MODELS) tests/unit/dar_part_tb.sv; } > $(SIM_OUT)/part_netlist/files.f
 	$(call sim_run,part_netlist,dar_part_tb,-nospecify,dar_part_tb: PASS)
 
-.PHONY: unit-part unit-part-cases unit-part-netlist unit-detect $(PART_CASE_RUNS)
+.PHONY: unit-part unit-part-cases unit-part-netlist unit-detect unit-detect-lockstep $(PART_CASE_RUNS)
 
 # SCAN SHIFT CHECK
 # The final netlists of the layout and the chain records that stitching
