@@ -38,7 +38,7 @@ early-top: build/synth/ihp/dar_top/netlist.v
 	signoff run signoff/dar_top.toml --early build/synth/ihp/dar_top/netlist.v --out build/ci/early_dar_top
 
 # CONTINUOUS INTEGRATION
-ci: bench unit-part unit-part-cases unit-detect early-part equiv-part early-top pad-order-check
+ci: bench unit-part unit-part-cases unit-detect unit-detect-lockstep early-part equiv-part early-top pad-order-check
 
 .PHONY: bench bench-part bench-top compare early-part early-top ci
 
@@ -48,7 +48,7 @@ ci: bench unit-part unit-part-cases unit-detect early-part equiv-part early-top 
 # levels check reads) and on the top. The own checks come first because the
 # sign-off runs plant faults in copies of their results. Each step runs even
 # when an earlier check fails, and the target fails at the end if any did.
-OWN_CHECKS := compare unit-part unit-part-cases unit-part-netlist unit-detect reset-check reset-check-netlist scan-check flat-timing \
+OWN_CHECKS := compare unit-part unit-part-cases unit-part-netlist unit-detect unit-detect-lockstep reset-check reset-check-netlist scan-check flat-timing \
     power-check power-other-idle ir-check pad-order-check part-floorplan-check
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves

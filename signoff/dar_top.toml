@@ -228,6 +228,12 @@ patch = "tests/faults/holdoff_floor.patch"
 command = "make unit-detect"
 says = "detect: FAIL"
 
+[[fault]]
+name = "fill_gate_left_open"
+patch = "tests/faults/fill_gate_open.patch"
+command = "make unit-detect-lockstep"
+says = "detect_lockstep: FAIL"
+
 # The top's half of scan-check, which takes about five minutes.
 [[fault]]
 name = "top_scan_flop_skipped"
