@@ -40,7 +40,7 @@ early-top: build/synth/ihp/dar_top/netlist.v
 # CONTINUOUS INTEGRATION
 ci: bench unit-part unit-part-cases unit-detect unit-detect-lockstep early-part equiv-part early-top pad-order-check
 
-.PHONY: bench bench-part bench-top compare early-part early-top ci
+.PHONY: detect-reference bench bench-part bench-top compare early-part early-top ci
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the project's own checks,
@@ -78,6 +78,18 @@ release:
 	exit $$status
 
 .PHONY: release
+
+# DETECTOR REFERENCE
+# The lockstep run compares the detector with that of release 1.1, kept as
+# tests/unit/dar_detect_ref.sv and written from the release's commit here.
+DETECT_REF_COMMIT := da330cb
+
+detect-reference:
+	git show $(DETECT_REF_COMMIT):rtl/top/dar_detect.sv \
+	    | sed -e '1s|^//.*|// Arrival detector of release 1.1 ($(DETECT_REF_COMMIT)), the lockstep reference, written by make detect-reference.|' \
+	        -e 's/^module dar_detect$$/module dar_detect_ref/' > tests/unit/dar_detect_ref.sv.new
+	grep -q '^module dar_detect_ref$$' tests/unit/dar_detect_ref.sv.new
+	mv tests/unit/dar_detect_ref.sv.new tests/unit/dar_detect_ref.sv
 
 # CELL COUNT
 # Standard cells of the top and of each partition copy, synthesized and as
