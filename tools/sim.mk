@@ -93,22 +93,16 @@ unit-detect:
 	$(call sim_run,detect,tb_detect,,PASS)
 
 # DETECTOR LOCKSTEP
-# The detector beside that of release 1.1 on one stimulus, with both outputs
-# compared in every cycle. DETECT_RTL stands in for the current detector, so
-# that a changed copy can be run.
-DETECT_REF ?= da330cb
+# The detector beside that of release 1.1 (tests/unit/dar_detect_ref.sv) on
+# one stimulus, with both outputs compared in every cycle. DETECT_RTL stands
+# in for the current detector, so that a changed copy can be run.
 DETECT_RTL ?= rtl/top/dar_detect.sv
 
 unit-detect-lockstep:
-	$(call need_files,detect_lockstep,$(DETECT_RTL))
+	$(call need_files,detect_lockstep,$(DETECT_RTL) tests/unit/dar_detect_ref.sv)
 	@mkdir -p $(SIM_OUT)/detect_lockstep
-	git show $(DETECT_REF):rtl/top/dar_detect.sv > $(SIM_OUT)/detect_lockstep/reference.sv
-	sed 's/^module dar_detect$$/module dar_detect_ref/' $(SIM_OUT)/detect_lockstep/reference.sv \
-	    > $(SIM_OUT)/detect_lockstep/dar_detect_ref.sv
-	@grep -q '^module dar_detect_ref$$' $(SIM_OUT)/detect_lockstep/dar_detect_ref.sv \
-	    || { echo "detect_lockstep: FAIL, no module dar_detect in $(DETECT_REF):rtl/top/dar_detect.sv"; exit 1; }
 	@printf '%s\n' rtl/dar_pkg.sv rtl/kit/ihp/dar_clk_gate.sv rtl/kit/ihp/dar_ram_hist.sv $(DETECT_RTL) \
-	    $(SIM_OUT)/detect_lockstep/dar_detect_ref.sv '-F rtl/kit/ihp/sim.f' tests/unit/tb_detect_lockstep.sv \
+	    tests/unit/dar_detect_ref.sv '-F rtl/kit/ihp/sim.f' tests/unit/tb_detect_lockstep.sv \
 	    > $(SIM_OUT)/detect_lockstep/files.f
 	$(call sim_run,detect_lockstep,tb_detect_lockstep,,tb_detect_lockstep: PASS)
 
