@@ -23,13 +23,14 @@ Idle groups' gates at their taps              under 0.06 / 0       the trees beh
                                                                    root
 Broadcast stages at their partitions (B1)     0.4 to 0.6 / same    wire and gated trees of stages 2 and 3            +0.074 / +0.074, kept
 Smaller buffers in the gated trees (D1)       0.5 to 0.8 / same    buffer internal power, buf_8 against buf_16       -0.34 / -0.36
-Detector bookkeeping gates (D4, D7)           0.17 to 0.22 / same  flops and leaf buffers of the analysis            see below
+Each phase's sums placed together (D1)        0.3 to 0.4 / same    gated wire of the phase gates, 47 mm              -0.72 / -0.90
+Detector bookkeeping gates (D4, D7)           0.17 to 0.22 / same  flops and leaf buffers of the analysis            +0.263 / +0.115, kept
 Accumulation by four samples (D2)             0.3 to 0.7 / same    analysis, new adders guessed                      not tried
 Scan without a snapshot (D3)                  0.3 to 0.45 / same   analysis                                          not tried
 Narrower magnitudes, chip lookup (D5, D6)     0.08 / same          analysis                                          not tried
 ============================================  ===================  ================================================  =====================
 
-The measured and estimated savings together stay short of the bar: the kept changes and every untried finding at its upper estimate come to about 1.6 mW in both runs, against 4.00 mW. The release is therefore planned as a miss, with the changes that save power and keep timing.
+The measured and estimated savings together stay short of the bar: the kept changes and every untried finding at its upper estimate come to about 1.6 mW in both runs, against 4.00 mW. The kept changes measured 0.32 mW in idle and 0.18 mW in the workload. The release is therefore planned as a miss, with the changes that save power and keep timing.
 
 The clock trunk
 ---------------
@@ -75,6 +76,11 @@ The trunk did what it was for: the cells above the groups drew 1.30 to 1.46 mW a
 
 The flow therefore keeps the tree builder's tree. A trunk would pay on this floorplan only if the groups' depths were equal without padding, for example with the detector's flops placed by gate.
 
+The detector's phases placed together
+-------------------------------------
+
+Each of the eight phase gates drives 48 sum flops that the placer spread over the whole detector, about 1.0 x 0.8 mm, with 4.5 to 6.7 mm of gated wire each. A region of 255 x 400 um for each phase, in two rows above the history memory, held its flops and gate. (A first try with the rows from the spine's edge crowded the memory's corner and overflowed a gcell there.) On the routed copy with the stages at their partitions the phase trees took 1.4 to 1.7 mm of wire each, and the whole tree fell from 5.328 to 5.051 mW in idle. The top's logic rose from 3.255 to 3.994 mW, since the sample pair now runs to eight tiles and the snapshot and the correlation gather from all eight, and setup fell to +0.349 ns. Idle power rose to 17.469 mW against 76.069 mW (22.96%). Dropped.
+
 Smaller buffers in the gated trees
 ----------------------------------
 
@@ -111,6 +117,17 @@ with a port skew of 0.999 ns, and the power check reads::
     standard-cell power, idle: 16.779 mW (build/power/idle_power.rpt)
     standard-cell power, workload: 75.201 mW (build/power/workload_power.rpt)
     idle / workload: 22.31% (limit 18%): FAIL
+
+The detector's bookkeeping registers
+------------------------------------
+
+Of the analysis' findings, D4 and D7 change no part of the detector's architecture and were made in the RTL. The pass fields load once a pass but ran on the free clock: ``issue_pair`` and the five ``acc_`` registers are gone, the judged pair and group come from the pass counter, and the 20 flops that stay sit behind a gate that opens at each pass start. The history fill count sits behind a gate that opens on the sample tick until the history is full, and the holdoff gate opens only for a report or a running count. Synthesis gives 19 fewer ``clk`` flops on both kits.
+
+The ports stay cycle-exact. A lockstep testbench runs the detector beside that of release 1.1 (``make unit-detect-lockstep``) on zero, full-scale, alternating, random and preamble samples with random gaps, settings and resets, and compares both outputs in every cycle: no difference in 458,758 cycles and 932 reports, and seven planted faults each fail it. Coverage and mutants at both levels equal release 1.1's with the locked testbench (top 29 of 30 and 19 of 20, with the same survivors).
+
+On the routed layout with the stages at their partitions, idle power fell from 16.779 to 16.516 mW and the workload's from 75.201 to 75.086 mW (22.31% to 22.00%). The detector's flops fell from 1.545 to 1.399 mW in idle.
+
+That layout failed the shift-mode port skew once more, at 1.247 ns: the tree builder put the earliest APB port register at 2.64 ns against a mean of 3.88 ns. The pclk test input therefore takes a ``dlygate4sd3_1`` (about 0.55 ns at the slow corner), which moves every APB register of the ``pclk`` tree later in shift mode alone. On the rebuilt layout the sign-off's slack, clocks and electrical checks pass with setup +0.217 ns, hold +0.079 ns and a port skew of 0.890 ns, and the power check reads 16.498 mW against 75.064 mW (21.98%).
 
 Idle on other data
 ------------------

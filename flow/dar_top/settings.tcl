@@ -184,7 +184,7 @@ set cts_root_buffer   sg13g2_buf_16
 set cts_cluster_size  8                 ;# the library's fanout limit
 
 set pclk_test_mux     u_clkrst.u_mux_pclk.u_cell
-set pclk_test_delay   sg13g2_dlygate4sd1_1  ;# about 0.2 ns at the slow corner
+set pclk_test_delay   sg13g2_dlygate4sd3_1  ;# about 0.55 ns at the slow corner
 
 # LONG WIRE ECO
 set eco_setup_target  0.3               ;# slack at the slow corner with maximum RC, which reads up to 0.2 ns above sign-off
