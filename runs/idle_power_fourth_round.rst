@@ -129,6 +129,27 @@ On the routed layout with the stages at their partitions, idle power fell from 1
 
 That layout failed the shift-mode port skew once more, at 1.247 ns: the tree builder put the earliest APB port register at 2.64 ns against a mean of 3.88 ns. The pclk test input therefore takes a ``dlygate4sd3_1`` (about 0.55 ns at the slow corner), which moves every APB register of the ``pclk`` tree later in shift mode alone. On the rebuilt layout the sign-off's slack, clocks and electrical checks pass with setup +0.217 ns, hold +0.079 ns and a port skew of 0.890 ns, and the power check reads 16.498 mW against 75.064 mW (21.98%).
 
+All layouts by group
+--------------------
+
+Every routed copy of the round, by the power breakdown at the top level (mW, idle / workload; the clock tree counts the trunk's taps and their delay cells). The partitions are the same layout in every row, 0.90 mW in idle and about 15.2 mW in the workload each, and macro power is unchanged.
+
+==========================================  ===============  ===============  ===============  ===============  ===============  ======  ======
+Layout                                      Clock tree       Logic            Detector flops   Broadcast flops  Top total        Idle    Ratio
+==========================================  ===============  ===============  ===============  ===============  ===============  ======  ======
+Release 1.1                                 5.270 / 5.632    3.197 / 3.581    1.549 / 1.641    0.882 / 0.889    13.217 / 14.542  16.819  22.35%
+Trunk 1                                     5.594 / 6.002    3.253 / 3.647    1.558 / 1.650    0.881 / 0.888    13.609 / 14.990  17.210  22.74%
+Trunk 2                                     5.372 / 5.781    3.277 / 3.678    1.563 / 1.655    0.888 / 0.895    13.434 / 14.829  17.036  22.56%
+Stages at their partitions                  5.195 / 5.541    3.255 / 3.655    1.546 / 1.642    0.822 / 0.828    13.148 / 14.473  16.745  22.28%
+Stages, trunk 3                             5.804 / 6.252    3.229 / 3.635    1.546 / 1.640    0.822 / 0.828    13.732 / 15.164  17.329  22.84%
+Stages, smaller gated buffers               5.525 / 5.887    3.268 / 3.673    1.544 / 1.639    0.819 / 0.824    13.490 / 14.835  17.087  22.62%
+Stages, trunk 3, smaller gated buffers      6.269 / 6.700    3.283 / 3.692    1.546 / 1.641    0.822 / 0.828    14.255 / 15.671  17.852  23.38%
+Stages, phase tiles                         4.911 / 5.321    3.994 / 4.455    1.574 / 1.665    0.805 / 0.811    13.858 / 15.361  17.469  22.96%
+Stages, pclk test delay cell                5.208 / 5.553    3.274 / 3.675    1.545 / 1.640    0.822 / 0.828    13.182 / 14.507  16.779  22.31%
+Same, detector's bookkeeping gates          5.260 / 5.744    3.116 / 3.524    1.399 / 1.488    0.818 / 0.824    12.919 / 14.392  16.516  22.00%
+Same, longer pclk test delay cell (kept)    5.260 / 5.743    3.098 / 3.505    1.400 / 1.489    0.817 / 0.823    12.902 / 14.370  16.498  21.98%
+==========================================  ===============  ===============  ===============  ===============  ===============  ======  ======
+
 Idle on other data
 ------------------
 
