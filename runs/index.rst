@@ -277,3 +277,21 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - idle 22.28%; shift-mode port skew 1.203 ns over 1.2 ns, closed by a delay cell on the pclk test input; kept
+   * - ``idle_power_fourth_round``, the detector's phases placed together
+     - top
+     - routed copy, corner reports
+     - +0.349 (corner)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - idle 22.96%; tree 5.05 mW against 5.33 mW, logic 3.99 mW against 3.26 mW; dropped
+   * - ``idle_power_fourth_round``, the detector's bookkeeping gates, longer pclk test delay cell
+     - top
+     - routed copy, sign-off subset
+     - +0.217
+     - 0
+     - +0.079
+     - 0
+     - n/a
+     - idle 21.98% (16.498 against 75.064 mW); shift-mode port skew 0.890 ns; kept
