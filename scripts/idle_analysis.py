@@ -850,9 +850,10 @@ def repair(args):
 
     rows = []
     totals = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0, Counter(), 0.0])
-    for cell in repeater:
-        key = detail(cell)
-        entry = totals[key]
+
+    def book(entry, cell):
+        """Add a cell to its row: count, switching count, idle and workload power, idle power by
+        switching, first stage and idle internal plus leakage power."""
         moving = switching(cell)
         entry[0] += 1
         entry[1] += moving
@@ -861,21 +862,17 @@ def repair(args):
         entry[4 if moving else 5] += idle[cell][3]
         entry[6][first_stage[cell]] += 1
         entry[7] += idle[cell][0] + idle[cell][2]
+
+    for cell in repeater:
+        key = detail(cell)
+        book(totals[key], cell)
     others = [cell for cell in added if cell not in repeater]
     for cell in others:
         master = netlist.master(cell)
         kind = ("ties" if TIE.match(master) else "antenna diodes" if DIODE.match(master)
                 else "scan lockup latches" if LATCH.match(master)
                 else "setup, rebuilt logic, not buffers" if cause_of(cell) == "setup, rebuilt logic" else "other")
-        entry = totals[kind]
-        moving = switching(cell)
-        entry[0] += 1
-        entry[1] += moving
-        entry[2] += idle[cell][3]
-        entry[3] += workload[cell][3]
-        entry[4 if moving else 5] += idle[cell][3]
-        entry[6][first_stage[cell]] += 1
-        entry[7] += idle[cell][0] + idle[cell][2]
+        book(totals[kind], cell)
     order = ["slew", "capacitance", "fanout", "wire length", "setup, long route", "setup, fanout split",
              "setup, local", "setup, rebuilt logic", "hold, functional", "hold, shift mode", "clock tree",
              "pad and reset buffers of the flow", "tie or other", "setup, rebuilt logic, not buffers", "ties",
