@@ -295,3 +295,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - n/a
      - idle 21.98% (16.498 against 75.064 mW); shift-mode port skew 0.890 ns; kept
+   * - ``signoff_record_1_2``
+     - both
+     - ``make signoff SIGNOFF_ARGS=--record``, whole run
+     - +0.217 (top), +1.716 (part)
+     - 0
+     - +0.079 (top), +0.122 (part)
+     - 0
+     - 0
+     - ``SIGNOFF PASS`` at both levels at 68da7e8; ``runs/signoff.csv`` renewed; idle power 21.98%, other idle data 21.95%, not signed off

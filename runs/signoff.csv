@@ -21,16 +21,16 @@ dar_top,bench_cycles,25140
 dar_top,bench_full_rate_users,64
 dar_top,bench_idle_end_ns,55642
 dar_top,bench_idle_start_ns,15644
-dar_top,cell_area_um2,585133
+dar_top,cell_area_um2,579240
 dar_top,core_area_um2,2.4559e+07
 dar_top,die_area_um2,3.33627e+07
-dar_top,excepted_endpoints,4942
+dar_top,excepted_endpoints,4874
 dar_top,exceptions,16
-dar_top,hold_slack_ns,0.059457
+dar_top,hold_slack_ns,0.078803
 dar_top,max_delays_ns,29.7656
 dar_top,period_ns,9.76562
-dar_top,power_mw,120.312
-dar_top,setup_slack_ns,0.282517
-dar_top,synth_cells,22164
-dar_top,timed_endpoints,21864
-dar_top,wire_length_um,6.62402e+06
+dar_top,power_mw,119.933
+dar_top,setup_slack_ns,0.217103
+dar_top,synth_cells,21989
+dar_top,timed_endpoints,21754
+dar_top,wire_length_um,6.3892e+06
