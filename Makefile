@@ -100,6 +100,32 @@ cell-count:
 
 .PHONY: cell-count
 
+# DRC MARKERS IN BLACK BOXES
+# The top's sign-off DRC leaves markers inside partitions and pads uncounted.
+# Clips around them are checked again with the kit's deck, on the view that
+# the DRC read and on the merged GDS. Status 3 means markers were found.
+TOP_DRC := build/signoff/dar_top/drc
+MARKER_RUNS := view-metal2:checked.gds:metal2 merged-metal2:merged:metal2 \
+    planted-metal2:merged:metal2-planted view-pad:checked.gds:pad merged-pad:merged:pad
+
+top-drc-markers:
+	mkdir -p build/drc_markers
+	for run in $(MARKER_RUNS); do \
+	    name=$${run%%:*}; source=$$(echo $$run | cut -d: -f2); kind=$$(echo $$run | cut -d: -f3); \
+	    gds=$(TOP_DRC)/checked.gds; [ $$source = merged ] && gds=build/dar_top/final_fill.gds; \
+	    case $$kind in \
+	        metal2) options="--rules M2\..*" ;; \
+	        metal2-planted) options="--rules M2\..* --plant" ;; \
+	        pad) options="--rules Pad\.fR_.* --size 150 --margin 20" ;; \
+	    esac; \
+	    $(PYTHON) scripts/drc_clips.py --gds $$gds --top dar_top --markers $(TOP_DRC)/back.lyrdb $$options \
+	        --work build/drc_markers/$$name --threads 2 > build/drc_markers/$$name.txt; \
+	    status=$$?; echo "$$name: status $$status"; tail -n 1 build/drc_markers/$$name.txt; \
+	    [ $$status = 0 ] || [ $$status = 3 ] || exit 1; \
+	done
+
+.PHONY: top-drc-markers
+
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are the flows' own, scaled down.
 doc-pictures: part-picture $(TOP_RESULTS)/8_route.png

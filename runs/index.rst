@@ -115,6 +115,15 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - n/a
      - 0
      - 34 uncounted markers inside the partitions, none in the merged GDS
+   * - ``top_drc_markers``
+     - top
+     - DRC on clips
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 29 uncounted Metal2 markers inside the partitions, none in the merged GDS; 2,001 recommended ``Pad.fR`` markers, all in the kit's I/O cells
    * - ``top_port_skew``
      - top
      - clocks and slack on copies, then an ECO stage
