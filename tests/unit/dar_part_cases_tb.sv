@@ -1,4 +1,4 @@
-// Directed partition cases on handoff, arrival and slot reuse, checked by rules rather than by a reference model.
+// Directed partition cases, checked by rules rather than by a reference model.
 module dar_part_cases_tb;
   import dar_pkg::*;
 
@@ -235,7 +235,8 @@ module dar_part_cases_tb;
   int cnt_offset = 0;
   bit host_wait = 0;
   bit read_open = 0;
-  logic [63:0] read_expect;
+  logic [63:0] read_expect;                     // unknown for a read that is compared by its task
+  logic [63:0] read_data;
   int last_arrival [NSLOT];
   int reports_seen [NSLOT];
 
@@ -875,8 +876,11 @@ module dar_part_cases_tb;
 
       if (rec_host_done) begin
         host_wait = 0;
-        if (read_open && rec_rd_data !== read_expect) begin
-          fail($sformatf("%0d: read %h, expected %h", cycle, rec_rd_data, read_expect));
+        if (read_open) begin
+          read_data = rec_rd_data;
+          if (!$isunknown(read_expect) && rec_rd_data !== read_expect) begin
+            fail($sformatf("%0d: read %h, expected %h", cycle, rec_rd_data, read_expect));
+          end
         end
         read_open = 0;
       end
@@ -960,6 +964,13 @@ module dar_part_cases_tb;
 
   task automatic free_slot(int slot);
     ops.push_back(make_op(7, slot, 0, 64'd0, 0));
+  endtask
+
+  task automatic read_word(int slot, int word, output logic [63:0] data);
+    wait_idle();
+    ops.push_back(make_op(4, slot, word, 'x, 0));
+    wait_idle();
+    data = read_data;
   endtask
 
   task automatic reload(int slot, int link, int inreg_cnt = -1);
@@ -1308,6 +1319,116 @@ module dar_part_cases_tb;
     reuse_pending(5 * 64 + 60, 5 * 64 + 62, 1);
   endtask
 
+  // CASE D: DELAYED FRESH WRITE
+  // Words 1 and 2 of record 2 hold rates planted by the host when a new user arrives in it. The loop filter's
+  // fresh rates for the record are ready in cycle 3 of the user's first block. A second arrival in the same lane
+  // enters the input register at the given offset into that block and takes the bank first, so the fresh words
+  // may be written late, but both must be in the record when the second block loads it. Offset 2 puts the header
+  // in the cycle of the word 1 write, offsets 3 and 4 in that of word 2.
+  task automatic fresh_write_trial(int lane, int offset);
+    int slot;
+    int other;
+    int u;
+    int v;
+    trials++;
+    wait_idle();
+    slot = 8 * lane + 2;
+    other = 8 * lane + 5;
+    host_write(slot, 1, {32'h0123_4567, 32'h89AB_CDEF});
+    host_write(slot, 2, {32'h7654_3210, 7'd0, 25'h0E1_2345});
+    wait_idle();
+
+    // first served in block 2, 117 cycles after its arrival
+    arrive(slot, 100, 1, 2, 30 + offset, 0, $sformatf("lane %0d record 2, offset %0d", lane, offset), 11);
+    wait_idle();
+    u = owner[slot];
+    arrive(other, 90, 5, 6, 50, 0, $sformatf("lane %0d record 5, offset %0d", lane, offset), 2 * 64 + offset);
+    wait_idle();
+    v = owner[other];
+
+    // the second block's load is checked against the fresh rates
+    wait_serves(u, 2, 1200, "its second frame");
+    wait_serves(v, 1, 1200, "its first frame");
+    $display("fresh write: lane %0d, arrival at offset %0d, %0d blocks", lane, offset, users[u].serves);
+    free_slot(slot);
+    free_slot(other);
+    wait_idle();
+    repeat (100) @(posedge clk);
+  endtask
+
+  // Every trial ends with a dump, so a late write in the later trials meets a real result in the loop filter.
+  task automatic case_fresh_write();
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int offset = 0; offset < 8; offset++) fresh_write_trial(lane, offset);
+    end
+  endtask
+
+  // CASE E: CARRIER TABLE, LANE AGAINST LANE
+  // Twin users in record 3 of both lanes are handed the same state, with the carrier rate zero and the phase in
+  // the middle of one table entry, so the first block mixes all its samples with that entry. The two rings hold
+  // the same samples, so the twins' record words must stay equal, down to the low bits of the sums that the
+  // symbol reports drop.
+  task automatic twin_compare(int entry, int frame);
+    for (int w = 1; w < 7; w++) begin
+      logic [63:0] d0;
+      logic [63:0] d1;
+      read_word(3, w, d0);
+      read_word(11, w, d1);
+      if (d0 !== d1) begin
+        fail($sformatf("%0d: carrier entry %0d, frame %0d: word %0d of slot 3 is %h, of slot 11 %h", cycle, entry,
+                       frame, w, d0, d1));
+      end
+    end
+  endtask
+
+  task automatic twin_trial(int entry);
+    logic [27:0] hdr;
+    logic [31:0] phase;
+    int a;
+    int u [2];
+    trials++;
+    wait_idle();
+    hdr = header(5, 0, 0, 12 + entry % 16, 0);
+    phase = {5'(entry), 27'h400_0000};
+    stage(3, hdr, 32'd0, CODE_NOMINAL);
+    stage(11, hdr, 32'd0, CODE_NOMINAL);
+    wait_idle();
+
+    // handed in block 0, first served in block 3 at a lag of about 100
+    wait_block(10);
+    a = w_abs - 80;
+    for (int j = 0; j < 2; j++) begin
+      hand_t h;
+      new_user(8 * j + 3, hdr, a, $sformatf("twin %0d at carrier entry %0d", j, entry));
+      u[j] = owner[8 * j + 3];
+      h.slot = 8 * j + 3;
+      h.user = u[j];
+      h.word = 3;
+      h.data = {8'd0, 8'd0, 6'd0, 1'b1, 1'b0, 8'(a), phase};
+      hand_q.push_back(h);
+      h.word = 4;
+      h.data = {9'd0, 1'b0, 24'd0, 10'd0, hdr[24:19], 4'hF, 10'h3FF};
+      hand_q.push_back(h);
+    end
+    wait_idle();
+
+    // sums after the first block, then the loop filter's first rates after the second
+    for (int frame = 1; frame <= 2; frame++) begin
+      wait_serves(u[0], frame, 1200, $sformatf("frame %0d", frame));
+      wait_serves(u[1], frame, 1200, $sformatf("frame %0d", frame));
+      wait_block(6 * 64 + 10);
+      twin_compare(entry, frame);
+    end
+    free_slot(3);
+    free_slot(11);
+    wait_idle();
+    repeat (100) @(posedge clk);
+  endtask
+
+  task automatic case_carrier_twins();
+    for (int entry = 0; entry < 32; entry++) twin_trial(entry);
+  endtask
+
   // SCENARIO
   initial begin
     string name;
@@ -1344,6 +1465,8 @@ module dar_part_cases_tb;
       "handoff_lag": case_handoff_lag();
       "arrival": case_arrival();
       "reuse": case_reuse();
+      "fresh_write": case_fresh_write();
+      "carrier_twins": case_carrier_twins();
       default: fail($sformatf("unknown case %s", name));
     endcase
 
