@@ -67,8 +67,8 @@ reset-check-netlist:
 	$(call sim_run,reset_netlist,dar_reset_tb,-nospecify,dar_reset_tb: PASS)
 
 # PARTITION CASES
-# Directed handoff, arrival and slot reuse cases on the partition RTL, one run each.
-PART_CASES := handoff handoff_lag arrival reuse
+# Directed cases on the partition RTL, one run each.
+PART_CASES := handoff handoff_lag arrival reuse fresh_write carrier_twins
 PART_CASE_RUNS := $(addprefix unit-part-case-,$(PART_CASES))
 
 $(PART_CASE_RUNS): unit-part-case-%:
