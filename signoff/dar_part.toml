@@ -109,6 +109,25 @@ patch = "tests/faults/handoff_fresh.patch"
 command = "make unit-part-cases"
 says = "dar_part_cases_tb: FAIL"
 
+# A fresh record's loop filter words held back by an arrival in the same lane.
+[[fault]]
+name = "loop_word1_stale"
+patch = "tests/faults/loop_word1_step.patch"
+command = "make unit-part-case-fresh_write"
+says = "dar_part_cases_tb: FAIL"
+
+[[fault]]
+name = "lane1_write_lost_to_arrival"
+patch = "tests/faults/arrival_loop_take.patch"
+command = "make unit-part-case-fresh_write"
+says = "dar_part_cases_tb: FAIL"
+
+[[fault]]
+name = "lane1_sine_entry"
+patch = "tests/faults/sine_entry.patch"
+command = "make unit-part-case-carrier_twins"
+says = "dar_part_cases_tb: FAIL"
+
 [[fault]]
 name = "sky130_flop_dropped"
 build = "python3 tests/faults/drop_flop.py"
