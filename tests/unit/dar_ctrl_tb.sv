@@ -1,4 +1,5 @@
 // Unit testbench of the top's control block.
+`timescale 1ps/1ps
 
 module dar_ctrl_tb;
 
@@ -799,13 +800,17 @@ module dar_ctrl_tb;
     test_core_reset();
     test_apb_reset();
     $display("%0d checks, %0d failed", checks, errors);
-    if (errors != 0) $fatal(1, "dar_ctrl unit test failed");
-    $display("PASS");
+    if (errors != 0) begin
+      $display("dar_ctrl_tb: FAIL, %0d of %0d checks", errors, checks);
+      $fatal(1, "dar_ctrl unit test failed");
+    end
+    $display("dar_ctrl_tb: PASS");
     $finish;
   end
 
   initial begin
     #5ms;
+    $display("dar_ctrl_tb: FAIL, simulation time limit with %0d of %0d checks failed", errors, checks);
     $fatal(1, "simulation time limit");
   end
 

@@ -1,9 +1,11 @@
 // Unit testbench of the clock and reset block, input capture, sample broadcast and symbol output.
+`timescale 1ns/1ps
+
 module tb_datapath;
 
   logic clk = 1'b0;
   logic smp_clk_in = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n;
   logic test_mode = 1'b0;
 
   // 102.4 MHz core clock and a sample clock that drifts against it
@@ -69,6 +71,7 @@ module tb_datapath;
   dar_bcast u_bcast (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .test_mode  (test_mode),
     .beat_valid (beat_valid),
     .beat_frame (beat_frame),
     .beat_data  (beat_data),
@@ -94,6 +97,7 @@ module tb_datapath;
   dar_symq u_symq (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .test_mode  (test_mode),
     .pq_valid   (pq_valid),
     .pq_data    (pq_data),
     .pq_ready   (pq_ready),
@@ -238,7 +242,12 @@ module tb_datapath;
 
   initial begin
     for (int p = 0; p < 4; p++) next_report[p] = 0;
-    #100;
+
+    // The reset starts unknown and falls after time 0. A reset that is low from time 0 has no falling edge,
+    // and the symbol domain, whose clock stops in reset, would then never be reset.
+    #0.5;
+    rst_n = 1'b0;
+    #99.5;
     rst_n = 1'b1;
 
     // light load
@@ -262,9 +271,10 @@ module tb_datapath;
       errors++;
     end
     if (errors != 0) begin
+      $display("tb_datapath: FAIL, %0d errors", errors);
       $fatal(1, "datapath test failed with %0d errors", errors);
     end
-    $display("PASS");
+    $display("tb_datapath: PASS");
     $finish;
   end
 
