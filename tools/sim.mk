@@ -92,6 +92,21 @@ unit-detect:
 	@cp tests/unit/tb_detect.f $(SIM_OUT)/detect/files.f
 	$(call sim_run,detect,tb_detect,,PASS)
 
+# CONTROL BLOCK
+# APB slave, registers, allocator, directory and record ports, with a model of
+# the partitions' record ports.
+unit-ctrl:
+	@mkdir -p $(SIM_OUT)/ctrl
+	@cp tests/unit/dar_ctrl_tb.f $(SIM_OUT)/ctrl/files.f
+	$(call sim_run,ctrl,dar_ctrl_tb,,dar_ctrl_tb: PASS)
+
+# DATAPATH
+# Clock and reset block, input capture, sample broadcast and symbol output.
+unit-datapath:
+	@mkdir -p $(SIM_OUT)/datapath
+	@cp tests/unit/tb_datapath.f $(SIM_OUT)/datapath/files.f
+	$(call sim_run,datapath,tb_datapath,,tb_datapath: PASS)
+
 # DETECTOR LOCKSTEP
 # The detector beside that of release 1.1 (tests/unit/dar_detect_ref.sv) on
 # one stimulus, with both outputs compared in every cycle. DETECT_RTL stands
@@ -115,7 +130,8 @@ unit-part-netlist:
 	    $(RESET_PART_NETLIST) $(KIT_SRAM_MODELS) tests/unit/dar_part_tb.sv; } > $(SIM_OUT)/part_netlist/files.f
 	$(call sim_run,part_netlist,dar_part_tb,-nospecify,dar_part_tb: PASS)
 
-.PHONY: unit-part unit-part-cases unit-part-netlist unit-detect unit-detect-lockstep $(PART_CASE_RUNS)
+.PHONY: unit-part unit-part-cases unit-part-netlist unit-detect unit-detect-lockstep unit-ctrl unit-datapath \
+    $(PART_CASE_RUNS)
 
 # SCAN SHIFT CHECK
 # The final netlists of the layout and the chain records that stitching
