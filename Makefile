@@ -38,7 +38,7 @@ early-top: build/synth/ihp/dar_top/netlist.v
 	signoff run signoff/dar_top.toml --early build/synth/ihp/dar_top/netlist.v --out build/ci/early_dar_top
 
 # CONTINUOUS INTEGRATION
-ci: bench unit-part unit-part-cases unit-detect unit-detect-lockstep early-part equiv-part early-top pad-order-check
+ci: bench unit-part unit-part-cases unit-detect unit-detect-lockstep unit-ctrl unit-datapath early-part equiv-part early-top pad-order-check
 
 .PHONY: detect-reference bench bench-part bench-top compare early-part early-top ci
 

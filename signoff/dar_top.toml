@@ -234,6 +234,18 @@ patch = "tests/faults/fill_gate_open.patch"
 command = "make unit-detect-lockstep"
 says = "detect_lockstep: FAIL"
 
+[[fault]]
+name = "reserve_takes_claimed_slot"
+patch = "tests/faults/reserve_meets_claim.patch"
+command = "make unit-ctrl"
+says = "dar_ctrl_tb: FAIL"
+
+[[fault]]
+name = "symbol_output_gate_closes_early"
+patch = "tests/faults/symq_gate_early.patch"
+command = "make unit-datapath"
+says = "tb_datapath: FAIL"
+
 # The top's half of scan-check, which takes about five minutes.
 [[fault]]
 name = "top_scan_flop_skipped"
