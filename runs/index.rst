@@ -313,3 +313,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - ``SIGNOFF PASS`` at both levels at 68da7e8; ``runs/signoff.csv`` renewed; idle power 21.98%, other idle data 21.95%, not signed off
+   * - ``release_1_2``
+     - both
+     - ``make release`` from a clean clone
+     - +0.217 (top), +1.716 (part)
+     - 0
+     - +0.079 (top), +0.122 (part)
+     - 0
+     - 0
+     - release 1.2 at e29e062; ``SIGNOFF PASS`` at both levels with the release bars; idle power 21.98%, not signed off
