@@ -40,6 +40,13 @@ define sim_run
 	fi
 endef
 
+# $(call unit_run,RUN,TOP,OPTIONS,PASS LINE) runs TOP with its file list tests/unit/TOP.f.
+define unit_run
+	@mkdir -p $(SIM_OUT)/$(1)
+	@cp tests/unit/$(2).f $(SIM_OUT)/$(1)/files.f
+	$(call sim_run,$(1),$(2),$(3),$(4))
+endef
+
 # $(call need_files,RUN,FILES) stops the run on the first missing file.
 define need_files
 	@for file in $(2); do \
@@ -72,40 +79,30 @@ PART_CASES := handoff handoff_lag arrival reuse fresh_write carrier_twins
 PART_CASE_RUNS := $(addprefix unit-part-case-,$(PART_CASES))
 
 $(PART_CASE_RUNS): unit-part-case-%:
-	@mkdir -p $(SIM_OUT)/part_$*
-	@cp tests/unit/dar_part_cases_tb.f $(SIM_OUT)/part_$*/files.f
-	$(call sim_run,part_$*,dar_part_cases_tb,+case=$*,dar_part_cases_tb: PASS)
+	$(call unit_run,part_$*,dar_part_cases_tb,+case=$*,dar_part_cases_tb: PASS)
 
 unit-part-cases: $(PART_CASE_RUNS)
 
 # PARTITION REFERENCE MODEL
 # Every block checked against the testbench's own model of the despreader.
 unit-part:
-	@mkdir -p $(SIM_OUT)/part
-	@cp tests/unit/dar_part_tb.f $(SIM_OUT)/part/files.f
-	$(call sim_run,part,dar_part_tb,,dar_part_tb: PASS)
+	$(call unit_run,part,dar_part_tb,,dar_part_tb: PASS)
 
 # DETECTOR
 # The arrival detector alone, against a direct computation of every pass.
 unit-detect:
-	@mkdir -p $(SIM_OUT)/detect
-	@cp tests/unit/tb_detect.f $(SIM_OUT)/detect/files.f
-	$(call sim_run,detect,tb_detect,,PASS)
+	$(call unit_run,detect,tb_detect,,PASS)
 
 # CONTROL BLOCK
 # APB slave, registers, allocator, directory and record ports, with a model of
 # the partitions' record ports.
 unit-ctrl:
-	@mkdir -p $(SIM_OUT)/ctrl
-	@cp tests/unit/dar_ctrl_tb.f $(SIM_OUT)/ctrl/files.f
-	$(call sim_run,ctrl,dar_ctrl_tb,,dar_ctrl_tb: PASS)
+	$(call unit_run,ctrl,dar_ctrl_tb,,dar_ctrl_tb: PASS)
 
 # DATAPATH
 # Clock and reset block, input capture, sample broadcast and symbol output.
 unit-datapath:
-	@mkdir -p $(SIM_OUT)/datapath
-	@cp tests/unit/tb_datapath.f $(SIM_OUT)/datapath/files.f
-	$(call sim_run,datapath,tb_datapath,,tb_datapath: PASS)
+	$(call unit_run,datapath,tb_datapath,,tb_datapath: PASS)
 
 # DETECTOR LOCKSTEP
 # The detector beside that of release 1.1 (tests/unit/dar_detect_ref.sv) on
