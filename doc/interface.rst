@@ -168,7 +168,7 @@ The spreading factor is ``SF = 64 << sel`` chips, with ``sel`` from 0 to 4 (5 to
 
 When the host meets the partition's own writers:
 
-* A host write waits in the partition for an external cycle, and an arrival header or handoff word that enters the partition after it can still reach the bank first. If an arrival claims a free slot after a record write to it was granted, the order of the host's word and the arrival header in the bank is not defined, while the directory always ends with the arrival's header. The same holds for a host write to word 3 or 4 of a staged slot that a handoff then turns live. To avoid both, the host writes a record only while its slot is staged by the host's own reserve, and writes words 3 and 4 of a slot only before it names the slot in a link.
+* A host write waits in the partition for an external cycle. If an arrival header, activation or handoff word for the same record enters the partition while the write still waits, the write is dropped and the access completes with ``pslverr``, so the bank, like the directory, ends with the new owner's words. A write that reaches the bank first is as one made before the claim or handoff.
 * A record read of a live record returns the word as the bank holds it in the external cycle that serves the read, after the writes that the port serves ahead of it. Words read one at a time can therefore come from different blocks.
 
 Block schedule
@@ -343,6 +343,7 @@ Port                       Dir   Function
 ``rec_req_kind``           in    0 reload (link in ``rec_req_link``), 1 header rewrite (``rec_wr_data``)
 ``rec_req_link[6:0]``      in    [6] valid, [5:0] global slot
 ``rec_host_done``          out   host write or read done, one cycle
+``rec_host_err``           out   with ``rec_host_done``: host write dropped, not written
 ``rec_rd_data[63:0]``      out   host read data, with ``rec_host_done``
 ``rec_rep_valid``          out   boundary report, one a cycle, lane 0 first
 ``rec_rep_slot[3:0]``      out   local slot released or handed over

@@ -23,6 +23,7 @@ module dar_part (
   input  logic         rec_req_kind,
   input  logic [6:0]   rec_req_link,
   output logic         rec_host_done,
+  output logic         rec_host_err,
   output logic [63:0]  rec_rd_data,
   output logic         rec_rep_valid,
   output logic [3:0]   rec_rep_slot,
@@ -316,6 +317,13 @@ module dar_part (
   logic [2:0]  host_word;
   logic [63:0] host_data;
   logic [1:0]  host_take;
+  logic        host_drop;
+
+  // A host write still waiting when an arrival header, activation or handed
+  // word for its record enters the input register would land after the
+  // record's new owner, so it is dropped and the access ends with an error.
+  assign host_drop = host_valid && host_we && !(|host_take) && rec_wr_valid_q
+                     && rec_wr_kind_q != dar_pkg::WR_HOST && rec_wr_slot_q == host_slot;
 
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,7 +335,7 @@ module dar_part (
     end else if (rec_rd_valid_q) begin
       host_valid <= 1'b1;
       host_we <= 1'b0;
-    end else if (|host_take) begin
+    end else if (|host_take || host_drop) begin
       host_valid <= 1'b0;
     end
   end
@@ -593,8 +601,10 @@ module dar_part (
   always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_host_done <= 1'b0;
+      rec_host_err <= 1'b0;
     end else begin
-      rec_host_done <= |{host_wr_done, host_rd_done};
+      rec_host_done <= |{host_wr_done, host_rd_done, host_drop};
+      rec_host_err <= host_drop;
     end
   end
 

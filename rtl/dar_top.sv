@@ -352,6 +352,7 @@ module dar_top (
   logic [3:0]       rec_req_kind;
   logic [3:0][6:0]  rec_req_link;
   logic [3:0]       rec_host_done;
+  logic [3:0]       rec_host_err;
   logic [3:0][63:0] rec_rd_data;
   logic [3:0]       rec_rep_valid;
   logic [3:0][3:0]  rec_rep_slot;
@@ -392,6 +393,7 @@ module dar_top (
     .rec_req_kind  (rec_req_kind),
     .rec_req_link  (rec_req_link),
     .rec_host_done (rec_host_done),
+    .rec_host_err  (rec_host_err),
     .rec_rd_data   (rec_rd_data),
     .rec_rep_valid (rec_rep_valid),
     .rec_rep_slot  (rec_rep_slot),
@@ -423,6 +425,7 @@ module dar_top (
     .rec_req_kind  (rec_req_kind[0]),
     .rec_req_link  (rec_req_link[0]),
     .rec_host_done (rec_host_done[0]),
+    .rec_host_err  (rec_host_err[0]),
     .rec_rd_data   (rec_rd_data[0]),
     .rec_rep_valid (rec_rep_valid[0]),
     .rec_rep_slot  (rec_rep_slot[0]),
@@ -455,6 +458,7 @@ module dar_top (
     .rec_req_kind  (rec_req_kind[1]),
     .rec_req_link  (rec_req_link[1]),
     .rec_host_done (rec_host_done[1]),
+    .rec_host_err  (rec_host_err[1]),
     .rec_rd_data   (rec_rd_data[1]),
     .rec_rep_valid (rec_rep_valid[1]),
     .rec_rep_slot  (rec_rep_slot[1]),
@@ -487,6 +491,7 @@ module dar_top (
     .rec_req_kind  (rec_req_kind[2]),
     .rec_req_link  (rec_req_link[2]),
     .rec_host_done (rec_host_done[2]),
+    .rec_host_err  (rec_host_err[2]),
     .rec_rd_data   (rec_rd_data[2]),
     .rec_rep_valid (rec_rep_valid[2]),
     .rec_rep_slot  (rec_rep_slot[2]),
@@ -519,6 +524,7 @@ module dar_top (
     .rec_req_kind  (rec_req_kind[3]),
     .rec_req_link  (rec_req_link[3]),
     .rec_host_done (rec_host_done[3]),
+    .rec_host_err  (rec_host_err[3]),
     .rec_rd_data   (rec_rd_data[3]),
     .rec_rep_valid (rec_rep_valid[3]),
     .rec_rep_slot  (rec_rep_slot[3]),

@@ -60,7 +60,7 @@ set pin_groups {
     {bc_*}                                          0.38  0.485
     {lane_en[0] clk lane_en[1] rst_n}               0.485 0.515
     {pq_* test_mode scan_*}                         0.515 0.60
-    {rec_host_done rec_rd_data* rec_rep_*}          0.60  0.98
+    {rec_host_done rec_host_err rec_rd_data* rec_rep_*} 0.60  0.98
 }
 set pin_layers    {Metal3 Metal4}  ;# horizontal, vertical
 set pin_spacing   2               ;# tracks
@@ -129,4 +129,4 @@ set route_time_limit 5400       ;# seconds
 # Fill cells alone: the kit's decap cells break rule M1.b.
 set fill_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules     $platform_dir/IHP_rcx_patterns.rules
-array set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+source flow/corners.tcl

@@ -51,6 +51,7 @@ module dar_regs
   output logic [6:0]        op_link,
   input  logic              op_grant,
   input  logic [3:0]        host_done,
+  input  logic [3:0]        host_err,
   input  logic [3:0][63:0]  host_rd_data,
 
   // DIRECTORY
@@ -243,6 +244,7 @@ module dar_regs
       end
       S_WAIT: begin
         core_done = host_done[target];
+        core_err = host_err[target];
       end
       S_DIR_LOAD: begin
         core_done = 1'b1;
