@@ -3,7 +3,7 @@ include tools/pnr.mk
 # PARTITION
 PART_NETLIST ?= build/synth/ihp/dar_part/netlist.v
 PART_RESULTS ?= build/dar_part
-PART_COMMON := flow/dar_part/settings.tcl flow/dar_part/load.tcl constraints/dar_part.sdc constraints/clock_io.tcl
+PART_COMMON := flow/corners.tcl flow/dar_part/settings.tcl flow/dar_part/load.tcl constraints/dar_part.sdc constraints/clock_io.tcl
 PART_CONFIG ?= signoff/dar_part.toml
 PICTURE_TOOL ?= openroad
 PYTHON_EXE ?= python3

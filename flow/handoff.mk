@@ -36,7 +36,7 @@ $(TOP_RESULTS)/views/dar_top.lef: $(HANDOFF_TOP_DB) flow/handoff/top_lef.tcl flo
 # TOP PARASITICS BY CORNER
 # One session a corner, with only that corner's libraries read.
 $(TOP_RESULTS)/final_%.spef: $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) flow/handoff/top_spef.tcl \
-    flow/dar_part/parasitics.tcl flow/dar_top/settings.tcl
+    flow/dar_part/parasitics.tcl flow/dar_top/settings.tcl flow/corners.tcl
 	$(TOP_ENV) CORNER=$* $(call pnr_run,flow/handoff/top_spef.tcl,$(TOP_RESULTS)/final_$*_spef.log) \
 	    || { tail -n 30 $(TOP_RESULTS)/final_$*_spef.log; rm -f $@; exit 1; }
 

@@ -161,15 +161,14 @@ def settings_value(path, pattern):
 
 def check_spef_scales(build):
     faults = []
-    part_scales = settings_value(Path("flow/dar_part/settings.tcl"), r"^\s*array set corner_cap_scale \{([^}]*)\}")
-    top_scales = settings_value(Path("flow/dar_top/settings.tcl"), r"^\s*set rc_scales\s+\{([^}]*)\}")
+    scales = settings_value(Path("flow/corners.tcl"), r"^\s*array set corner_cap_scale \{([^}]*)\}")
+    table = dict(zip(scales[0::2], scales[1::2]))
     expected = {}
-    for level, scales in (("dar_part", part_scales), ("dar_top", top_scales)):
-        table = dict(zip(scales[0::2], scales[1::2]))
+    for level in LEVELS:
         expected[build / level / "final.spef"] = 1.0
         for corner in ("slow", "fast"):
             if corner not in table:
-                raise CheckError("no %s factor for %s in its settings" % (corner, level))
+                raise CheckError("no %s factor in flow/corners.tcl" % corner)
             expected[build / level / ("final_%s.spef" % corner)] = float(table[corner])
     for path, scale in expected.items():
         if not path.is_file():

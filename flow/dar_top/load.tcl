@@ -22,11 +22,11 @@ if {![info exists parasitics_extracted]} {
 }
 
 # WIRE RC
-# Sign-off extracts the slow corner with maximum RC and the fast one with
-# minimum RC, so the platform's nominal values are scaled for each corner.
+# The platform's nominal values, with the capacitance scaled for the slow
+# and fast corners as sign-off scales its extraction.
 source $rc_script
-foreach {corner scale} $rc_scales {
-    scale_wire_rc $corner $scale
+foreach corner {slow fast} {
+    scale_wire_rc $corner $corner_cap_scale($corner)
 }
 
 set block [ord::get_db_block]

@@ -1,9 +1,8 @@
 # ROUTED PARASITICS
-# Extracts the routed design and reads the result scaled to each named
-# corner's RC, as sign-off extracts the slow corner with maximum RC and the
-# fast one with minimum RC.
+# Extracts the routed design and reads the result with its capacitance
+# scaled to each named corner, as sign-off does.
 proc read_scaled_parasitics {tag corners} {
-    global results_dir rc_scales platform_dir
+    global results_dir corner_cap_scale platform_dir
     extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
     set spef $results_dir/${tag}_nominal.spef
     write_spef $spef
@@ -12,10 +11,8 @@ proc read_scaled_parasitics {tag corners} {
     close $handle
     foreach corner $corners {
         set scaled $text
-        foreach unit {R_UNIT C_UNIT} {
-            if {![regsub "\\*$unit\\s+1\\s" $scaled "*$unit [dict get $rc_scales $corner] " scaled]} {
-                error "$tag: $spef has no $unit of 1"
-            }
+        if {![regsub {\*C_UNIT\s+1\s} $scaled "*C_UNIT $corner_cap_scale($corner) " scaled]} {
+            error "$tag: $spef has no C_UNIT of 1"
         }
         set handle [open $results_dir/${tag}_$corner.spef w]
         puts -nonewline $handle $scaled

@@ -31,20 +31,18 @@ proc corner_libs {cell_corner io_corner sram_corner part_lib} {
 set slow_libs [corner_libs slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C [lindex $part_libs 0]]
 set fast_libs [corner_libs fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C [lindex $part_libs 2]]
 set rc_script     $platform_dir/setRC.tcl
-set rc_scales     {slow 1.11 fast 0.89}   ;# sign-off's RC corners against nominal
+source flow/corners.tcl
 
-# The platform's wire values, scaled for one corner.
+# The platform's wire capacitance, scaled for one corner.
 proc scale_wire_rc {corner scale} {
     global rc_script
     set channel [open $rc_script]
     foreach line [split [read $channel] \n] {
         if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} continue
         set words [lrange $line 1 end]
-        foreach option {-resistance -capacitance} {
-            set index [lsearch -exact $words $option]
-            if {$index >= 0} {
-                lset words [expr {$index + 1}] [expr {[lindex $words $index+1] * $scale}]
-            }
+        set index [lsearch -exact $words -capacitance]
+        if {$index >= 0} {
+            lset words [expr {$index + 1}] [expr {[lindex $words $index+1] * $scale}]
         }
         [lindex $line 0] {*}$words -corner $corner
     }

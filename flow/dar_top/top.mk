@@ -12,7 +12,7 @@ TOP_PART_LIBS ?= $(TOP_PART_VIEWS)/dar_part_slow.lib $(TOP_PART_VIEWS)/dar_part_
 TOP_PART_GDS ?= build/dar_part/final.gds
 TOP_THREADS ?= 8
 TOP_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_cts 6_global_route 7_shift 8_route 8_eco 8_hold 9_final
-TOP_COMMON := flow/dar_top/settings.tcl flow/dar_top/load.tcl constraints/dar_top.sdc constraints/clock_io.tcl \
+TOP_COMMON := flow/corners.tcl flow/dar_top/settings.tcl flow/dar_top/load.tcl constraints/dar_top.sdc constraints/clock_io.tcl \
     $(TOP_PART_LEF) $(TOP_PART_LIBS)
 # The idle test's activity, simulated on the RTL, which placement and the
 # repairs on global routes price.

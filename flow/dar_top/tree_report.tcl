@@ -34,7 +34,7 @@ if {$stage eq "9_final"} {
     set_load $pad_net_cap [all_inputs]
     set_load [expr {$port_load + $pad_net_cap}] [all_outputs]
     source $rc_script
-    foreach {corner scale} [list slow [dict get $rc_scales slow] typ 1.0] {
+    foreach {corner scale} [list slow $corner_cap_scale(slow) typ 1.0] {
         scale_wire_rc $corner $scale
     }
     set parasitics placement

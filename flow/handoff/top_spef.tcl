@@ -18,9 +18,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 
 # SCALED PARASITICS
-# The nominal extraction is scaled by the top's factor for the corner, in the
-# capacitance unit, as the partition's corner files are.
-array set corner_cap_scale $rc_scales
+# The nominal extraction is scaled for the corner in the capacitance unit, as
+# the partition's corner files are.
 read_corner_parasitics $results_dir/final.spef $corner $results_dir/final_$corner.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
