@@ -21,11 +21,9 @@ if {$mode eq "func"} {
     # Forwarded copy on the pin; the board samples sym_* against it.
     create_generated_clock -name sym_clk_out -source [get_pins $sym_clock_mux/X] -master_clock sym_clk -divide_by 1 [get_ports sym_clk]
 } else {
-    # Shift mode: clk reaches every flop through the clock muxes, and every
-    # flop takes its scan input.
+    # Shift mode: clk reaches every flop through the clock muxes. scan_en is
+    # left free, since it switches between shift and capture with clk running.
     set_case_analysis 1 [get_ports test_mode]
-    # Every scan flop shifts throughout this mode.
-    set_case_analysis 1 [get_ports scan_en]
     # The kit's scan flops check their D pins whatever SCE is, so this mode
     # also times every functional path into a D pin against clk. test_mode
     # sets the clock muxes, the clock gates and the reset bypass alike in
@@ -119,6 +117,17 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports presetn]
 # No hold check on the asynchronous APB reset.
 set_false_path -hold -from [get_ports presetn]
+
+# SCAN ENABLE
+if {$mode eq "shift"} {
+    set_input_delay -clock clk 0.0 [get_ports scan_en]
+    # scan_en is held low in functional mode. In scan test it changes between
+    # shift and capture with a shift period to spare, so its tree, to the
+    # top's flops and to the partitions' pins, must settle within half of it.
+    set_max_delay -ignore_clock_latency $static_bound -from [get_ports scan_en]
+    # scan_en changes away from the clk edges, so it has no hold check.
+    set_false_path -hold -from [get_ports scan_en]
+}
 
 
 # CROSSINGS
