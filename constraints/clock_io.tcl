@@ -64,17 +64,22 @@ set static_bound    20.0
 set crossing_bound  9.765625
 
 # PARTITION PORTS
-# Every partition port is registered on both sides of the boundary, so a port
-# path holds one flop and wire on the top's side. Slow corner, 5% derate:
+# The share is sized for a port path with one flop and wire on the top's
+# side. Slow corner, 5% derate:
 #   top flop clock to output                0.45 ns
 #   spine wire to or from the partition pin 1.00 ns (1 mm, one repeater)
 #   top flop setup                          0.15 ns (outputs only)
 #   clock arrival, top against partition    0.25 ns
 # That is 1.79 ns in and 1.47 ns out with derate, so each side of the boundary
-# gets 20% of the period (1.95 ns at 102.4 MHz), and the partition keeps 80%
-# less uncertainty for its own pin-to-flop and flop-to-pin paths. The shares
-# hold in shift mode too. At the fast corner the top flop gives at least
-# 0.10 ns after the edge and needs its data held 0.10 ns past it.
+# gets 20% of the period (1.95 ns at 102.4 MHz), counted from the mean clock
+# arrival at the partition's registers. The partition keeps 80% less
+# uncertainty for its own pin-to-flop and flop-to-pin paths. lane_en,
+# rec_live, bc_valid, the rec_ valid bits, pq_ready and rst_n also end at
+# clock gate enables in the partition, whose clock leads the registers by up
+# to the partition's insertion delay (1.61 ns), so those paths keep about
+# 5.9 ns less the gate's setup. The shares hold in shift mode too. At the
+# fast corner the top flop gives at least 0.10 ns after the edge and needs its
+# data held 0.10 ns past it.
 set partition_share      0.20
 set partition_input_min  0.10
 set partition_output_min -0.10

@@ -3,7 +3,7 @@ Integration notes
 
 The IHP die ``dar_top`` replaces the sky130 part on the existing return-link card. It keeps the sky130 part's pad order, pin sides, clocks, reset behaviour, registers and scan access, so the card changes only its core regulator. These notes give what chip and board integration need to place and use the die. Ports, registers and behaviour are specified in the interface document (Interface and behaviour), and every pad position in the pad order document (Pad order).
 
-Figures in these notes are from the whole sign-off run of release 1.0 (Release 1.0, in ``runs/``).
+Figures in these notes are from the run of release 1.2, one ``make release`` from a clean clone at commit e29e062 (Release 1.2, in ``runs/``).
 
 Supplies
 --------
@@ -24,13 +24,13 @@ Core power at the typical corner, from the activity of the sign-off testbench on
 ===================================  =========  =========
 Group                                Idle mW    64 users mW
 ===================================  =========  =========
-Standard cells                       16.82      75.24
+Standard cells                       16.50      75.06
 SRAM macros                          16.41      63.63
-I/O cells (switching into 10 pF)     7.27       27.53
-Total                                40.49      166.40
+I/O cells (switching into 10 pF)     7.26       27.52
+Total                                40.16      166.21
 ===================================  =========  =========
 
-Idle is the input streaming, the detector running and no users. The regulator sees the standard cells and the SRAMs, about 116 mA with 64 users at 1.20 V. The static IR drop on the die is 1.159% on ``vdd`` and 0.807% on ``vss`` of 1.2 V, top and partition together, against a limit of 3% per rail.
+Idle is the input streaming, the detector running and no users. The regulator sees the standard cells and the SRAMs, about 116 mA with 64 users at 1.20 V. The static IR drop on the die is 1.158% on ``vdd`` and 0.807% on ``vss`` of 1.2 V, top and partition together, against a limit of 3% per rail.
 
 Pins
 ----
@@ -81,7 +81,7 @@ Resets
 
 1. Hold ``rst_n`` and ``presetn`` low until the supplies and all three input clocks are stable.
 2. Release them in either order. Each domain leaves reset on the second rising edge of its own clock after its reset pin rises. ``sym_clk`` starts toggling when the ``clk`` domain leaves reset, and its domain follows two ``sym_clk`` edges later.
-3. The sample FIFO's write side starts only after it has seen the read side out of reset, so the first beats may be dropped. They count in ``FRAME_SLIPS`` until the first frame bit.
+3. The sample FIFO's write side starts only after it has seen the read side out of reset. The first beat it writes is the one sampled at the fourth rising edge of ``smp_clk`` after ``rst_n`` rises, or at the fifth if ``rst_n`` rises too close to the first edge, and the pair count and the time index start from that beat. Beats before the first frame bit can count in ``FRAME_SLIPS``.
 4. After ``rst_n`` the core clears the user directory over 64 ``clk`` cycles. Core register accesses wait until then, and an access while the core is still in reset ends with ``pslverr``.
 
 Either reset can be asserted alone at any time. The outcome of each is given in the interface document (Clocks and resets).
@@ -130,9 +130,9 @@ Partition
 
 ``dar_part`` is hardened once and placed four times, unmirrored, in a row along the south of the core. Its abstract is a LEF of 1748.64 x 1251.18 um with every signal pin on the north edge and its supply pins on TopMetal1, which the top's TopMetal2 grid joins from above. Its timing views are Liberty models at the three corners, each written in a session of its own from the routed partition.
 
-Every port between the top and a partition is registered on both sides. Each side gets 20% of the ``clk`` period (1.95 ns) for its own part of a boundary path, and the partition's inputs may change 0.10 ns after the clock at the earliest. The top balances the partition's clock pin against its own flops with the insertion delay that the views give.
+Each side of the boundary gets 20% of the ``clk`` period (1.95 ns) for its own part of a boundary path, counted from the mean clock arrival at the partition's registers, and the partition's inputs may change 0.10 ns after the clock at the earliest. The partition's data inputs and outputs are registered at its boundary, and ``lane_en``, ``rec_live``, ``bc_valid``, ``rec_wr_valid``, ``rec_rd_valid``, ``rec_req_valid``, ``pq_ready`` and ``rst_n`` also end at clock gate enables, which are checked against the gate's own clock, earlier than the registers'. The top balances the partition's clock pin against its own flops with the insertion delay that the views give.
 
 Open items
 ----------
 
-* Idle standard-cell power is 22.35% of the 64-user workload's (16.82 mW against 75.24 mW) against a limit of 18%. It is the only limit the design misses. The top's clock tree, the detector and the sample broadcast are what idle still spends (Idle power, third round, in ``runs/``).
+* Idle standard-cell power is 21.98% of the 64-user workload's (16.50 mW against 75.06 mW) against a limit of 18%. It is the only limit the design misses. The top's clock tree, the detector and the sample broadcast are what idle still spends (Idle power, third round, in ``runs/``).

@@ -50,9 +50,9 @@ Bits            Content
 
 The bus is taken on the rising edge of ``smp_clk``. It holds a beat for at least 1.0 ns after a rising edge and carries the next beat from 8.8 ns after it, and it is undefined in between. The receiver uses no falling edge of ``smp_clk``, whose high phase may last from 40% to 60% of the period.
 
-Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS``, and a frame bit sets the pair count to 0 at that beat. The pair count starts at 0 with the first beat after reset, so beats before the first frame bit are judged against that count. Every fourth of them adds a slip, and so does the first frame bit unless it falls where the count expects pair 0.
+Samples are two's complement. ``smp_frame`` is high on pair 0. The capture logic counts pairs itself and realigns to ``smp_frame``. A frame bit on any other pair, or a missing one on pair 0, increments ``FRAME_SLIPS``, and a frame bit sets the pair count to 0 at that beat. The first beat taken after reset is the one sampled at the fourth rising edge of ``smp_clk`` after ``rst_n`` rises, or at the fifth if ``rst_n`` rises too close to the first edge, and earlier beats are dropped. The pair count starts at 0 with that beat, so beats before the first frame bit are judged against that count. Every fourth of them adds a slip, and so does the first frame bit unless it falls where the count expects pair 0.
 
-Every beat is written, as a ring word, to the sample rings of all eight lanes and to the preamble history. The word address is ``{T[7:0], p[1:0]}``, where ``T`` is the sample time index. ``T`` starts at 0 after reset and increments on every beat that follows a beat of pair 3. A frame bit on another pair sets the pair to 0 without incrementing ``T``.
+Every beat is written, as a ring word, to the sample rings of all eight lanes and to the preamble history. The word address is ``{T[7:0], p[1:0]}``, where ``T`` is the sample time index. ``T`` starts at 0 with the first beat taken and increments on every beat that follows a beat of pair 3. A frame bit on another pair sets the pair to 0 without incrementing ``T``.
 
 Symbol output
 ~~~~~~~~~~~~~
@@ -73,12 +73,12 @@ Bits     Symbol report field
 
 ``env(x) = |xI| + |xQ|``. ``E`` and ``L`` are the taps half a chip early and half a chip late.
 
-The output stage can send one report every two ``sym_clk`` cycles, 25.6 M reports/s. 64 users at the shortest symbol (64 chips at up to one chip per sample, so at least 64 samples) make at most 12.8 M reports/s, so the port is at most half loaded. Reports wait in the 256-entry symbol queue. The top takes at most one report per core cycle from the partitions, in round-robin order starting with the partition after the one last taken, so reports offered in the same cycle enter the queue one after another. A report that finds the queue full is dropped and counted in ``QUEUE_DROPS``. Fullness is judged against the read pointer as it stood one core cycle earlier, so a report can be dropped in the cycle in which an entry leaves.
+The output stage can send one report every two ``sym_clk`` cycles, 25.6 M reports/s. 64 users at the shortest symbol (64 chips at up to one chip per sample, so at least 64 samples) make at most 12.8 M reports/s, so the port is at most half loaded. Reports wait in the 256-entry symbol queue. The top takes at most one report per core cycle from the partitions, in round-robin order starting with the partition after the one last taken, so reports offered in the same cycle enter the queue one after another. Reports of different slots leave in no specified order, and the reports of one slot leave in order. A report that finds the queue full is dropped and counted in ``QUEUE_DROPS``. Fullness is judged against the read pointer as it stood one core cycle earlier, so a report can be dropped in the cycle in which an entry leaves.
 
 APB
 ~~~
 
-APB3 with ``pready`` and ``pslverr``. Every access to a register in the core (``clk``) domain crosses by a request and acknowledge handshake and takes about eight ``pclk`` cycles. ``ID`` and ``SCRATCH`` live in the ``pclk`` domain and answer in one wait state.
+APB3 with ``pready`` and ``pslverr``. Every access to a register in the core (``clk``) domain crosses by a request and acknowledge handshake and completes after five wait states, or six for a narrow range of phase between ``pclk`` and ``clk``. A write to ``CMD`` or ``DIR_ADDR`` can also wait in the core, for at most two more ``pclk`` cycles, and a write to ``REC_CTRL`` for at most three more, plus the time that its record access waits in the partition for an external cycle of the bank (Block schedule). ``ID`` and ``SCRATCH`` live in the ``pclk`` domain and answer in one wait state.
 
 While the core is in reset (as seen through its synchronizer in the ``pclk`` domain), an access to a core register completes after one wait state with ``pslverr`` and has no effect. An access that is open when the core enters reset completes the same way. The core acts on a request only after it has seen the request line low following its own reset.
 
@@ -236,18 +236,18 @@ A boundary request names a live slot and is held in the partition until the end 
 * Reload with a link: the old slot's state (words 3 and 4 after the block, or at its start for a held block, with partial set and sums valid clear) is handed to the linked slot, which must be staged. The allocator frees the old slot, makes the linked one live and writes the two words into it. The replacement keeps its own staged words 0 to 2. The replacement is served from its next block position after the words have landed, so the user's samples follow on with no gap and no repeat. Its first report has the partial bit set.
 * Reload with a null link: the old slot is released. The release report carries words 3 and 4 as well, and the top ignores them.
 * Link lag limit: the replacement's lag at its first block must stay within the ring. When the reload is applied at the end of the old record's block ``b``, the lane takes the lag ``(W - t) mod 256`` at cycle 0 of block ``b + 1``, with ``t`` the handed time index, and adds 8 sample times for each block until the replacement's first block position. That position is 7 blocks later for the same record in another lane, 8 for the next record, 9 for the record after it (both are first served a frame later, because the handed words land after their fetch), and ``d - 1`` for a record ``d`` = 3 to 7 positions on. If the sum exceeds 247, the reload is dropped: no boundary report is sent, the old user stays live and is served and written back as before, and the linked slot stays staged. The host sees the drop in ``SLOT_MAP`` a frame later and can link to another slot. Without this limit, repeated handoffs to the next record add 8 sample times of lag each until the lane reads overwritten samples.
-* Header rewrite: the lane writes the new word 0 with the record's write-back, after the state words, even after a held block. The new sub-band and spreading select take effect from the record's next block, and the new code index from the next symbol end, when G2 is reloaded. A smaller spreading select must not be written while the chip count exceeds the new length. Each lane holds one pending rewrite, and a newer one replaces it.
+* Header rewrite: the lane writes the new word 0 with the record's write-back, after the state words, even after a held block. A rewrite applied to a record that is still fresh replaces the header that the record is initialised from, its start time index included. For any other record the new sub-band and spreading select take effect from the record's next block, and the new code index from the next symbol end, when G2 is reloaded. A smaller spreading select must not be written while the chip count exceeds the new length. Each lane holds one pending rewrite, and a newer one replaces it.
 
 Arrivals
 --------
 
-The detector looks for a 32-chip preamble, ``PREAMBLE = 32'h52E6B438`` with chip ``n`` in bit ``n``, sent at one chip per sample and repeated four times (128 samples). It keeps the last 64 sample times of all sub-bands in the history memory and reads one word per cycle. A pass takes 32 cycles and tests one sub-band pair ``q`` and one phase group ``g`` (phases ``8g`` to ``8g + 7``) over the window of 32 sample times starting at ``tau0 = W - 40``, where ``W`` is the write time index at the pass's start. For phase ``phi`` and each sub-band of the pair::
+The detector looks for a 32-chip preamble, ``PREAMBLE = 32'h52E6B438`` with chip ``n`` in bit ``n``, sent at one chip per sample and repeated four times (128 samples). It keeps the last 64 sample times of all sub-bands in the history memory and reads one word per cycle. A pass takes 32 cycles and tests one sub-band pair ``q`` and one phase group ``g`` (phases ``8g`` to ``8g + 7``) over the window of 32 sample times starting at ``tau0 = W - 40``, where ``W`` is ``T`` in the pass's first cycle, the time index of the last beat numbered before that cycle. For phase ``phi`` and each sub-band of the pair::
 
     C(phi) = sum over n = 0..31 of x(tau0 + n) * chip((n + phi) mod 32)
 
 A chip of 0 counts as +1 and 1 as -1, as in the despreader.
 
-Pass ``m`` takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``) and holds that sub-band off for ``HOLDOFF`` sample times, or for 160 if ``HOLDOFF`` is smaller. Every window that overlaps one preamble starts within 160 sample times of the first such window, so one preamble claims one slot whatever the host writes. A pass yields at most two reports, in consecutive cycles, the lower sub-band first. The detector reports from the first pass that starts once 40 sample times have been written after reset. The holdoff counts sample times from the report and a new report reloads it.
+Pass ``m`` starts in core cycle ``32 m`` after the core leaves reset and takes ``q = m % 4`` and ``g = (m / 4) % 4``, so 16 passes (512 cycles, 64 sample times) test every phase of every sub-band. For each sub-band the phase with the largest ``|CI| + |CQ|`` is taken, the lowest phase on a tie. If that value is at least ``THRESHOLD`` and the sub-band is not held off, the detector reports (sub-band, time index ``(tau0 + ((32 - phi) mod 32)) mod 256``, code phase ``phi``, carrier octant of ``C``). A reported sub-band is held off at every judgement before which ``T`` has advanced fewer than ``HOLDOFF`` times (160 if ``HOLDOFF`` is smaller) since the report, counting the advances in the cycles after the reporting judgement and before the current one. Every window that overlaps one preamble starts within 160 sample times of the first such window, so one preamble claims one slot whatever the host writes. Pass ``m`` is judged in cycle 13 of pass ``m + 1``, and its reports claim their slots in cycles 14 (lower sub-band) and 15 (higher sub-band). The detector reports from the first pass after reset whose window starts at ``T`` 0 or later (``W`` at least 40), or from the pass after it if ``T`` reached 40 only in that pass's first cycle.
 
 The carrier octant ``o`` of ``(I, Q)``: with ``I > 0, Q >= 0``: ``Q < I ? 0 : 1``; with ``I <= 0, Q > 0``: ``-I < Q ? 2 : 3``; with ``I < 0, Q <= 0``: ``-Q < -I ? 4 : 5``; with ``I >= 0, Q < 0``: ``I < -Q ? 6 : 7``; and 0 for ``I = Q = 0``.
 
@@ -322,7 +322,7 @@ The directory entry holds the last header written to the slot (bits 27:0), by an
 Partition ports
 ---------------
 
-All partition ports are on ``clk``, registered on both sides of the boundary. The partition does not know its own position: record slots on its ports are local, ``{lane, record[2:0]}``, and the top adds the partition number.
+All partition ports are on ``clk``. The partition's data inputs and outputs are registered at its boundary, and ``lane_en``, ``rec_live``, ``bc_valid``, ``rec_wr_valid``, ``rec_rd_valid``, ``rec_req_valid``, ``pq_ready`` and ``rst_n`` also end at the enables of its clock gates. The partition does not know its own position: record slots on its ports are local, ``{lane, record[2:0]}``, and the top adds the partition number.
 
 =========================  ====  ===================================================================
 Port                       Dir   Function

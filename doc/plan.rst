@@ -116,9 +116,10 @@ The die is pad-limited. IHP I/O cells are 80 um wide and 180 um deep, and each s
 Timing across the hierarchy
 ---------------------------
 
-* Every path between the top and a partition (``bc_``, ``rec_``, ``lane_en``, ``pq_``) is registered on both sides. A partition input register sees the top's launch at the top's insertion delay and captures at the partition pin's arrival plus its own insertion. The top balances the partition clock pins to its own flops with the insertion delay of the partition's timing view.
+* Every path between the top and a partition (``bc_``, ``rec_``, ``lane_en``, ``pq_``) starts at a register. A partition input register sees the top's launch at the top's insertion delay and captures at the partition pin's arrival plus its own insertion. The top balances the partition clock pins to its own flops with the insertion delay of the partition's timing view.
 * The ``clk`` tree has one root where the central channel meets the spine, and the tree builder balances every group below it. A partition's flops see its pin's arrival plus the partition's insertion delay, 1.55 to 1.61 ns at the slow corner and 0.65 to 0.68 ns at the fast corner (the views' ``max_clock_tree_path`` at clock slews up to 0.1 ns), so the pins must lead the top's flops by about that delay. On the routed copy of the fourth round on idle power the pins arrive at 4.40 to 4.55 ns and the top's flops at 5.84 to 6.19 ns, at the slow corner. A designed trunk with a tap at each partition pin and at each group, every tap brought to that one target, was built and routed, and it took 0.7 ns off the insertion delay but drew more power than the tree, because the shallow groups need delay cells to reach the deep ones (Idle power, fourth round).
-* ``lane_en`` drives the lane clock gates at the partition's root, where the clock arrives earliest. It enters through a flop on the free-running clock beside the gate, so the only long path ends at an ordinary flop, and the allocator computes the enables a cycle ahead.
+* ``lane_en`` drives the lane clock gates at the partition's root, where the clock arrives earliest. Its register is clocked by the gated clock of the level inputs, and the lane gates' enable is that register ORed with the sequencer's busy flag, so no path from a pin reaches a lane gate. The allocator computes the enables a cycle ahead.
+* Some partition inputs also end at a clock gate's enable: ``lane_en``, ``rec_live``, ``rec_wr_valid``, ``rec_rd_valid``, ``rec_req_valid`` and ``pq_ready`` at the gate of the level inputs, which compares them with their registers, ``bc_valid`` at the gate of the ring write bus, the three record valid bits also at the gate of the record fields, and ``rst_n`` at every gate that opens in reset. These paths are timed as gating checks against the gate's own clock. The top's share of a boundary path is 20% of the period (1.95 ns), counted from the mean clock arrival at the partition's registers, while a gate sits above its registers in the tree and sees the clock up to the partition's insertion delay (1.61 ns) earlier. From the pin to such an enable the partition therefore has 9.766 - 1.953 - 0.293 (uncertainty) - 1.61 = 5.91 ns less the gate's setup for a gate at the clock pin, and more for a gate lower in the tree, against 7.52 ns less setup to a register.
 * The known long paths are the clock-gate enables, the SRAM reads and the first-free search. Placed timing at the slow corner, with scan, gates, 5% OCV and 3% uncertainty, must come within 5% of the period (``clk`` WNS no worse than -0.49 ns) before the layout work goes on.
 
 Power
