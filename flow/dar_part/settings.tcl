@@ -107,7 +107,7 @@ set cts_cluster_size 8
 set cts_max_skew  0.3
 set cts_max_slew  0.18          ;# slow corner, for 0.15 ns at typical
 set sram_clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set sram_clock_reach 500.0      ;# um between the buffers of a chain
+set sram_clock_reach 600.0      ;# um between the buffers of a chain
 set sram_clock_extra_stages 4   ;# buffers a chain may take beyond its least
 set sram_clock_layers Metal4-Metal5
 set sram_clock_advance 0.6      ;# ahead of the SRAM's pin flops
