@@ -122,8 +122,8 @@ Constraints
 One clock and I/O table (``constraints/clock_io.tcl``) gives the clocks, port delays, loads, derates and exception bounds of both levels, both modes and both kits. ``constraints/dar_top.sdc`` and ``constraints/dar_part.sdc`` read it, with the mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``) and the kit by ``KIT`` (``ihp`` or ``sky130``). ``make handoff`` writes each combination out as a plain SDC.
 
 * Functional mode has four clocks (``clk``, ``smp_clk``, ``pclk`` and the divided ``sym_clk``, forwarded as ``sym_clk_out`` on its pin). Setup uncertainty is 3% of each period, hold uncertainty 50 ps, with a 5% derate on cells and nets.
-* Shift mode has ``clk`` alone at 40 ns, ``test_mode`` and ``scan_en`` held at 1 by case analysis. The kit's scan flops check their D pins whatever SCE is, so shift mode also times every functional path into a D pin. ``test_mode`` sets the clock muxes, clock gates and reset bypass alike in shift and capture, so these are the capture cycle's checks. The layout pads them for hold on each failing pin, aiming before routing at 0.1 ns of slack inside the die and 0.4 ns on paths from the pins for the tester, and at 0.1 ns after routing.
-* Exceptions: each clock crossing is bounded to one ``clk`` period (9.766 ns) with no hold check, and ``rst_n``, ``presetn``, ``test_mode`` and ``scan_en`` are bounded to 20 ns with no hold check. The constraint files give the reason of each.
+* Shift mode has ``clk`` alone at 40 ns and ``test_mode`` held at 1 by case analysis. ``scan_en`` is free in this mode, so it stands for shift and capture alike. The kit's scan flops check their D pins whatever SCE is, so shift mode also times every functional path into a D pin. ``test_mode`` sets the clock muxes, clock gates and reset bypass alike in shift and capture, so these are the capture cycle's checks. The layout pads them for hold on each failing pin, aiming before routing at 0.1 ns of slack inside the die and 0.4 ns on paths from the pins for the tester, and at 0.1 ns after routing.
+* Exceptions: each clock crossing is bounded to one ``clk`` period (9.766 ns) with no hold check. At the top ``rst_n`` and ``presetn`` are bounded to 20 ns in both modes, and ``scan_en`` in shift mode from its pad to the top's scan flops and the partitions' ``scan_en`` pins, all with no hold check. ``test_mode`` is held by case analysis at the top, and so is ``scan_en`` in functional mode. The partition bounds ``test_mode`` and ``scan_en`` to 20 ns from its own pins in functional mode. The constraint files give the reason of each.
 
 Partition
 ---------
