@@ -75,7 +75,7 @@ reset-check-netlist:
 
 # PARTITION CASES
 # Directed cases on the partition RTL, one run each.
-PART_CASES := handoff handoff_lag arrival reuse fresh_write carrier_twins
+PART_CASES := handoff handoff_lag arrival reuse fresh_write carrier_twins host_arrival host_handoff
 PART_CASE_RUNS := $(addprefix unit-part-case-,$(PART_CASES))
 
 $(PART_CASE_RUNS): unit-part-case-%:
