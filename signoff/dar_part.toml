@@ -48,7 +48,7 @@ sdc = ["constraints/dar_part.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # PORTS
-# Every partition port is registered on both sides, so each side gets a fifth of the period.
+# Each side of the boundary gets a fifth of the period, from the mean clock arrival at the registers.
 [[timing.port]]
 name = "*"
 input_ns = [0.1, 1.953]
@@ -126,6 +126,21 @@ says = "dar_part_cases_tb: FAIL"
 name = "lane1_sine_entry"
 patch = "tests/faults/sine_entry.patch"
 command = "make unit-part-case-carrier_twins"
+says = "dar_part_cases_tb: FAIL"
+
+# A host write still waiting when an arrival header or handed word for its
+# record enters the partition, kept rather than dropped: it lands in the bank
+# after the new owner's word and is answered without an error.
+[[fault]]
+name = "host_write_over_arrival"
+patch = "tests/faults/host_drop.patch"
+command = "make unit-part-case-host_arrival"
+says = "dar_part_cases_tb: FAIL"
+
+[[fault]]
+name = "host_write_over_handoff"
+patch = "tests/faults/host_drop.patch"
+command = "make unit-part-case-host_handoff"
 says = "dar_part_cases_tb: FAIL"
 
 [[fault]]

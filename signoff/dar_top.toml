@@ -246,6 +246,12 @@ patch = "tests/faults/symq_gate_early.patch"
 command = "make unit-datapath"
 says = "tb_datapath: FAIL"
 
+[[fault]]
+name = "dropped_record_write_without_pslverr"
+patch = "tests/faults/host_err_pslverr.patch"
+command = "make unit-ctrl"
+says = "record write answered with rec_host_err: pslverr 0, expected 1"
+
 # The top's half of scan-check, which takes about five minutes.
 [[fault]]
 name = "top_scan_flop_skipped"

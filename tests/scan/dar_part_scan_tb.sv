@@ -25,6 +25,7 @@ module dar_part_scan_tb;
     .rec_req_kind  (1'b0),
     .rec_req_link  (7'd0),
     .rec_host_done (),
+    .rec_host_err  (),
     .rec_rd_data   (),
     .rec_rep_valid (),
     .rec_rep_slot  (),

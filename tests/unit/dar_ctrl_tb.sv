@@ -62,6 +62,7 @@ module dar_ctrl_tb;
   logic [3:0] rec_req_kind;
   logic [3:0][6:0] rec_req_link;
   logic [3:0] rec_host_done = '0;
+  logic [3:0] rec_host_err = '0;
   logic [3:0][63:0] rec_rd_data = '0;
   logic [3:0] rec_rep_valid = '0;
   logic [3:0][3:0] rec_rep_slot = '0;
@@ -105,6 +106,7 @@ module dar_ctrl_tb;
     .rec_req_kind  (rec_req_kind),
     .rec_req_link  (rec_req_link),
     .rec_host_done (rec_host_done),
+    .rec_host_err  (rec_host_err),
     .rec_rd_data   (rec_rd_data),
     .rec_rep_valid (rec_rep_valid),
     .rec_rep_slot  (rec_rep_slot),
@@ -199,21 +201,29 @@ module dar_ctrl_tb;
   end
 
   // PARTITION MODEL
+  // A partition answers a host write with an error, as when the write is dropped for a new owner of its record,
+  // if drop_next is set for it when the write arrives.
   logic [3:0] hold_done = '0;
+  logic [3:0] drop_next = '0;
+  logic [3:0] answer_err = '0;
   int done_wait[4] = '{0, 0, 0, 0};
   logic [3:0][63:0] read_answer;
 
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       rec_host_done[p] <= 1'b0;
+      rec_host_err[p] <= 1'b0;
       if (rec_rd_valid[p] || (rec_wr_valid[p] && rec_wr_kind[p] == WR_HOST)) begin
         check(done_wait[p] == 0, "one host access at a time");
         done_wait[p] = 4;
         read_answer[p] = {32'hC0DE0000 | 32'(p << 8) | 32'(rec_wr_slot[p] << 4) | 32'(rec_wr_word[p]), 32'h600DF00D};
+        answer_err[p] = rec_wr_valid[p] && drop_next[p];
+        if (rec_wr_valid[p]) drop_next[p] = 1'b0;
       end else if (done_wait[p] > 0 && !hold_done[p]) begin
         done_wait[p] = done_wait[p] - 1;
         if (done_wait[p] == 0) begin
           rec_host_done[p] <= 1'b1;
+          rec_host_err[p] <= answer_err[p];
           rec_rd_data[p] <= read_answer[p];
         end
       end
@@ -526,6 +536,30 @@ module dar_ctrl_tb;
     end
   endtask
 
+  // A record write that its partition answers with done and rec_host_err ends with pslverr, after the partition's
+  // answer; the same write answered with done alone ends without it. Slot 20 (partition 1) is free.
+  task automatic test_record_write_dropped();
+    logic [31:0] rdata;
+    int waits_err;
+    int waits_ok;
+    wr(R_REC_ADDR, 32'h0000_0314);
+    wr(R_REC_LO, 32'h9E26_9973);
+    wr(R_REC_HI, 32'h0098_12DE);
+    drop_next[1] = 1'b1;
+    mark = cycle;
+    apb(1'b1, R_REC_CTRL, 32'd1, rdata, err, waits_err);
+    check(err === 1'b1, $sformatf("record write answered with rec_host_err: pslverr %b, expected 1", err));
+    check(count_writes(mark, WR_HOST) == 1 && !drop_next[1], "the dropped write was sent to partition 1");
+    mark = cycle;
+    apb(1'b1, R_REC_CTRL, 32'd1, rdata, err, waits_ok);
+    check(err === 1'b0, $sformatf("record write answered without rec_host_err: pslverr %b, expected 0", err));
+    check(count_writes(mark, WR_HOST) == 1, "the second write was sent to partition 1");
+    check(waits_err >= waits_ok - 1, $sformatf("the failed write ended after %0d wait states, before its answer (%0d)",
+                                               waits_err, waits_ok));
+    wr(R_REC_CTRL, 32'd0);
+    rd_check(R_REC_HI, 32'hC0DE_0143, "read after a dropped write, data high");
+  endtask
+
   // Claims slot 2, the lowest free slot, for a new user, and waits until it is live.
   task automatic claim_slot_2();
     @(posedge clk) #1;
@@ -793,6 +827,7 @@ module dar_ctrl_tb;
     test_arrival_meets_reserve();
     test_handoff();
     test_record_access();
+    test_record_write_dropped();
     test_stale_reports();
     test_full_map();
     test_handoff_burst();

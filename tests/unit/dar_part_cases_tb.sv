@@ -24,6 +24,7 @@ module dar_part_cases_tb;
   logic         rec_req_kind = 1'b0;
   logic [6:0]   rec_req_link = '0;
   logic         rec_host_done;
+  logic         rec_host_err;
   logic [63:0]  rec_rd_data;
   logic         rec_rep_valid;
   logic [3:0]   rec_rep_slot;
@@ -54,6 +55,7 @@ module dar_part_cases_tb;
     .rec_req_kind  (rec_req_kind),
     .rec_req_link  (rec_req_link),
     .rec_host_done (rec_host_done),
+    .rec_host_err  (rec_host_err),
     .rec_rd_data   (rec_rd_data),
     .rec_rep_valid (rec_rep_valid),
     .rec_rep_slot  (rec_rep_slot),
@@ -208,6 +210,7 @@ module dar_part_cases_tb;
     int          code;
     int          sel;
     string       name;
+    bit          watch;                         // host write: its word is followed into the bank
   } op_t;
 
   op_t ops [$];
@@ -227,6 +230,8 @@ module dar_part_cases_tb;
     int          word;
     logic [63:0] data;
     int          user;
+    int          due;                           // first port cycle, 0 for at once
+    bit          exact;
   } hand_t;
 
   hand_t hand_q [$];
@@ -234,11 +239,24 @@ module dar_part_cases_tb;
   int cycle = -1;
   int cnt_offset = 0;
   bit host_wait = 0;
+  bit host_write_open = 0;                      // the open host access is a write
+  int host_writes_done = 0;                     // host writes answered without an error
+  int host_drops = 0;                           // host writes answered with rec_host_err
   bit read_open = 0;
   logic [63:0] read_expect;                     // unknown for a read that is compared by its task
   logic [63:0] read_data;
   int last_arrival [NSLOT];
   int reports_seen [NSLOT];
+
+  // WATCHED HOST WRITE
+  // One host write followed into the bank: the cycle in which the bank took its word (-1 not yet), and the cycle
+  // and error bit of its answer (-1 not yet).
+  int hw_slot = -1;
+  int hw_word;
+  logic [63:0] hw_data;
+  int hw_taken;
+  int hw_done;
+  logic hw_err;
 
   function automatic int cnt_at(int n);
     return (n + cnt_offset) % 512;
@@ -642,6 +660,29 @@ module dar_part_cases_tb;
     end
   endtask
 
+  // Bank writes to the watched host write's word, in the cycle the bank takes them.
+  function automatic string at_count(int n);
+    return $sformatf("block %0d cycle %0d", cnt_at(n) / 64, cnt_at(n) % 64);
+  endfunction
+
+  task automatic hw_monitor();
+    int j;
+    j = hw_slot / 8;
+    if (dut.bank_en[j] && dut.bank_we[j] && dut.bank_addr[j] == {3'(hw_slot % 8), 3'(hw_word)}) begin
+      if ($test$plusargs("trace")) begin
+        $display("%0d: %s: slot %0d word %0d written with %h", cycle, at_count(cycle), hw_slot, hw_word,
+                 dut.bank_wdata[j]);
+      end
+      if (dut.bank_wdata[j] === hw_data) begin
+        if (hw_taken < 0) hw_taken = cycle;
+        if (hw_done >= 0 && hw_err === 1'b1) begin
+          fail($sformatf("%0d: %s: slot %0d word %0d written with the host's word %h after its write was dropped",
+                         cycle, at_count(cycle), hw_slot, hw_word, hw_data));
+        end
+      end
+    end
+  endtask
+
   // PORT DRIVER
   task automatic new_user(int slot, logic [27:0] hdr, int abs_start, string name);
     user_t n;
@@ -709,6 +750,8 @@ module dar_part_cases_tb;
             hand_t h;
             h.slot = ns;
             h.user = u;
+            h.due = 0;
+            h.exact = 0;
             h.word = 3;
             h.data = r.state[63:0];
             hand_q.push_back(h);
@@ -725,7 +768,12 @@ module dar_part_cases_tb;
     // arrivals first, then handoff words, then the rest in order
     for (int pass = 0; pass < 3; pass++) begin
       if (pass == 1) begin
-        if (!port_used && hand_q.size() > 0) begin
+        if (hand_q.size() > 0 && hand_q[0].exact && hand_q[0].due <= cycle
+            && (port_used || hand_q[0].due < cycle)) begin
+          fail($sformatf("%0d: bench: handed word %0d for slot %0d due at %0d, port %s", cycle, hand_q[0].word,
+                         hand_q[0].slot, hand_q[0].due, port_used ? "busy" : "missed"));
+        end
+        if (!port_used && hand_q.size() > 0 && hand_q[0].due <= cycle) begin
           hand_t h;
           h = hand_q.pop_front();
           port_used = 1;
@@ -801,11 +849,21 @@ module dar_part_cases_tb;
                   rec_wr_valid = 1'b1;
                   rec_wr_kind = WR_HOST;
                   host_wait = 1;
+                  host_write_open = 1;
                   if (o.word == 0) staged_hdr[o.slot] = o.data[27:0];
+                  if (o.watch) begin
+                    hw_slot = o.slot;
+                    hw_word = o.word;
+                    hw_data = o.data;
+                    hw_taken = -1;
+                    hw_done = -1;
+                    hw_err = 1'bx;
+                  end
                 end
                 4: begin
                   rec_rd_valid = 1'b1;
                   host_wait = 1;
+                  host_write_open = 0;
                   read_open = 1;
                   read_expect = o.data;
                 end
@@ -874,6 +932,9 @@ module dar_part_cases_tb;
       if (cnt_at(cycle) != int'(dut.cnt)) fail($sformatf("%0d: bench lost the block count", cycle));
       for (int s = 0; s < NSLOT; s++) owner_in[s] = owner[s];
 
+      if (rec_host_done !== 1'b1 && rec_host_err !== 1'b0) begin
+        fail($sformatf("%0d: rec_host_err %b without rec_host_done", cycle, rec_host_err));
+      end
       if (rec_host_done) begin
         host_wait = 0;
         if (read_open) begin
@@ -881,8 +942,22 @@ module dar_part_cases_tb;
           if (!$isunknown(read_expect) && rec_rd_data !== read_expect) begin
             fail($sformatf("%0d: read %h, expected %h", cycle, rec_rd_data, read_expect));
           end
+          if (rec_host_err !== 1'b0) begin
+            fail($sformatf("%0d: host read answered with rec_host_err %b", cycle, rec_host_err));
+          end
+        end else if (host_write_open) begin
+          if (rec_host_err === 1'b1) host_drops++;
+          if (rec_host_err === 1'b0) host_writes_done++;
+          if (hw_slot >= 0 && hw_done < 0) begin
+            hw_done = cycle;
+            hw_err = rec_host_err;
+          end else if (rec_host_err !== 1'b0) begin
+            fail($sformatf("%0d: host write answered with rec_host_err %b, with no new owner for its record", cycle,
+                           rec_host_err));
+          end
         end
         read_open = 0;
+        host_write_open = 0;
       end
       lane_monitor(0);
       lane_monitor(1);
@@ -891,6 +966,7 @@ module dar_part_cases_tb;
         fail($sformatf("%0d: word %0d of slot %0d written after the link rule refused the handoff to it", cycle,
                        dut.bank_addr[watched / 8][2:0], watched));
       end
+      if (hw_slot >= 0) hw_monitor();
       if (inreg_bc) begin
         if (dut.bc_addr_q[9:2] !== 8'(inreg_abs)) fail($sformatf("%0d: bench lost the ring time", cycle));
         w_abs = inreg_abs;
@@ -917,6 +993,7 @@ module dar_part_cases_tb;
     n.code = 0;
     n.sel = 0;
     n.name = "";
+    n.watch = 0;
     return n;
   endfunction
 
@@ -1403,6 +1480,8 @@ module dar_part_cases_tb;
       u[j] = owner[8 * j + 3];
       h.slot = 8 * j + 3;
       h.user = u[j];
+      h.due = 0;
+      h.exact = 0;
       h.word = 3;
       h.data = {8'd0, 8'd0, 6'd0, 1'b1, 1'b0, 8'(a), phase};
       hand_q.push_back(h);
@@ -1427,6 +1506,241 @@ module dar_part_cases_tb;
 
   task automatic case_carrier_twins();
     for (int entry = 0; entry < 32; entry++) twin_trial(entry);
+  endtask
+
+  // CASE F: HOST WRITE MEETS A NEW OWNER
+  // A host write to a free or staged record waits in the partition for an external cycle. The new owner's word, an
+  // arrival header or handed word 3 for the same record, enters the input register at count claim_cnt, one cycle
+  // after the host write. With claim_cnt a lane cycle (c % 4 == 0) the host write is then still waiting, and must be
+  // dropped: answered with rec_host_err and never written, so the bank ends with the new owner's word. With
+  // claim_cnt an external cycle the bank can take the host write in that cycle, before the new owner's word, and
+  // then answers it without an error; whichever it does, the bank must end with the new owner's word.
+
+  // Waits for the watched host write's answer, judges it by the cycle in which the bank took the host's word, and
+  // reads the word back. claim is the cycle in which the new owner's word is in the input register.
+  task automatic host_meets_owner(int claim, bit must_drop, logic [63:0] owner_word, string name);
+    int n0;
+    bit taken_first;
+    string taken;
+    logic [63:0] d;
+    n0 = cycle;
+    while (hw_done < 0 && cycle < n0 + 300) @(posedge clk);
+    if (hw_done < 0) begin
+      fail($sformatf("%0d: %s: host write not answered within 300 cycles", cycle, name));
+      host_wait = 0;
+      return;
+    end
+    taken_first = (hw_taken >= 0 && hw_taken <= claim);
+    taken = (hw_taken < 0) ? "not written" : $sformatf("written at %s", at_count(hw_taken));
+    if (hw_taken > claim) begin
+      fail($sformatf("%0d: %s: host word written at %s, after the new owner's word entered the input register at %s",
+                     cycle, name, at_count(hw_taken), at_count(claim)));
+    end
+    if (must_drop && taken_first) begin
+      fail($sformatf("%0d: %s: bench: host word written at %s, before the new owner's word entered at %s", cycle,
+                     name, at_count(hw_taken), at_count(claim)));
+    end
+    if (hw_err !== !taken_first) begin
+      fail($sformatf("%0d: %s: host write answered at %s with rec_host_err %b, expected %b (host word %s)", cycle,
+                     name, at_count(hw_done), hw_err, !taken_first, taken));
+    end
+    repeat (8) @(posedge clk);
+    read_word(hw_slot, hw_word, d);
+    if (d !== owner_word) begin
+      fail($sformatf("%0d: %s: word %0d of slot %0d holds %h, expected the new owner's %h (host wrote %h)", cycle,
+                     name, hw_word, hw_slot, d, owner_word, hw_data));
+    end
+    $display("%s: host word %s, answered at %s with rec_host_err %b, word %0d reads %h", name, taken,
+             at_count(hw_done), hw_err, hw_word, d);
+  endtask
+
+  // The host write to word 0 of a free slot, then an arrival that claims the slot.
+  task automatic host_arrival_trial(int slot, int claim_cnt, bit must_drop);
+    op_t h;
+    op_t a;
+    int u;
+    int claim;
+    string name;
+    trials++;
+    wait_idle();
+    name = $sformatf("host write meets arrival, slot %0d, header in at block %0d cycle %0d", slot, claim_cnt / 64,
+                     claim_cnt % 64);
+
+    // an older header in the record, by an ordinary write
+    host_write(slot, 0, 64'(header(6, (w_abs + 100) & 255, 7, 40 + slot % 8, 1)));
+    wait_idle();
+
+    h = make_op(2, slot, 0, 64'h0000_0000_05E5_E23A, 0);
+    h.due = cycle_for((claim_cnt + 510) % 512, cycle + 2);
+    h.exact = 1;
+    h.watch = 1;
+    a = make_op(0, slot, 0, 64'd0, 0);
+    a.lag = 100;
+    a.sub = 5;
+    a.oct = 3;
+    a.code = 20 + slot % 8;
+    a.sel = 0;
+    a.name = name;
+    a.due = h.due + 1;
+    a.exact = 1;
+    claim = a.due + 1;
+    ops.push_back(h);
+    ops.push_back(a);
+    wait_cycle(claim);
+    u = owner[slot];
+    host_meets_owner(claim, must_drop, {36'd0, users[u].hdr}, name);
+    wait_serves(u, 2, 2 * 1024, "two frames");
+    free_slot(slot);
+    wait_idle();
+    hw_slot = -1;
+    repeat (100) @(posedge clk);
+  endtask
+
+  // The host write to word 0 of a free slot, then an arrival that claims another record: the next record of the
+  // same lane, or the same record of the other lane. The write is kept, answered without an error and read back.
+  task automatic host_other_trial(int slot, int arr_slot, int claim_cnt);
+    op_t h;
+    op_t a;
+    int u;
+    int n0;
+    logic [63:0] d;
+    string name;
+    trials++;
+    wait_idle();
+    name = $sformatf("host write to slot %0d, arrival in slot %0d, header in at block %0d cycle %0d", slot, arr_slot,
+                     claim_cnt / 64, claim_cnt % 64);
+    h = make_op(2, slot, 0, 64'h0000_0000_05E5_E23A, 0);
+    h.due = cycle_for((claim_cnt + 510) % 512, cycle + 2);
+    h.exact = 1;
+    h.watch = 1;
+    a = make_op(0, arr_slot, 0, 64'd0, 0);
+    a.lag = 100;
+    a.sub = 5;
+    a.oct = 3;
+    a.code = 20 + arr_slot % 8;
+    a.sel = 0;
+    a.name = name;
+    a.due = h.due + 1;
+    a.exact = 1;
+    ops.push_back(h);
+    ops.push_back(a);
+    wait_cycle(a.due + 1);
+    u = owner[arr_slot];
+    n0 = cycle;
+    while (hw_done < 0 && cycle < n0 + 300) @(posedge clk);
+    if (hw_done < 0) begin
+      fail($sformatf("%0d: %s: host write not answered within 300 cycles", cycle, name));
+      host_wait = 0;
+    end else begin
+      if (hw_err !== 1'b0 || hw_taken < 0) begin
+        fail($sformatf("%0d: %s: host write answered at %s with rec_host_err %b, %s, expected kept", cycle, name,
+                       at_count(hw_done), hw_err, (hw_taken < 0) ? "not written" : "written"));
+      end
+      read_word(slot, 0, d);
+      if (d !== hw_data) begin
+        fail($sformatf("%0d: %s: word 0 of slot %0d holds %h, expected the host's %h", cycle, name, slot, d, hw_data));
+      end
+      $display("%s: host word %s, answered at %s with rec_host_err %b, word 0 reads %h", name,
+               (hw_taken < 0) ? "not written" : $sformatf("written at %s", at_count(hw_taken)), at_count(hw_done),
+               hw_err, d);
+    end
+    wait_serves(u, 2, 2 * 1024, "two frames");
+    free_slot(arr_slot);
+    wait_idle();
+    hw_slot = -1;
+    repeat (100) @(posedge clk);
+  endtask
+
+  // The host write to word 3 of a staged slot, then the handed words 3 and 4 that make it live.
+  task automatic host_handoff_trial(int slot, int claim_cnt, bit must_drop);
+    logic [27:0] hdr;
+    op_t h;
+    hand_t w;
+    logic [63:0] word3;
+    int a;
+    int u;
+    int claim;
+    string name;
+    trials++;
+    wait_idle();
+    name = $sformatf("host write meets handoff, slot %0d, word 3 in at block %0d cycle %0d", slot, claim_cnt / 64,
+                     claim_cnt % 64);
+    hdr = header(4, 0, 2, 20 + slot % 8, 0);
+    stage(slot, hdr, 32'd0, CODE_NOMINAL);
+    host_write(slot, 3, 64'h0000_0000_1111_1111);
+    wait_idle();
+
+    h = make_op(2, slot, 3, 64'h0098_12DE_9E26_9973, 0);
+    h.due = cycle_for((claim_cnt + 510) % 512, cycle + 2);
+    h.exact = 1;
+    h.watch = 1;
+    ops.push_back(h);
+    claim = h.due + 2;
+
+    // lag about 70 when the words land, first served within two frames
+    a = w_abs + (claim - cycle) / 8 - 70;
+    word3 = {8'd0, 8'd0, 6'd0, 1'b1, 1'b0, 8'(a), 32'h7FC1_C000};
+    new_user(slot, hdr, a, name);
+    u = owner[slot];
+    w.slot = slot;
+    w.user = u;
+    w.exact = 1;
+    w.word = 3;
+    w.due = claim - 1;
+    w.data = word3;
+    hand_q.push_back(w);
+    w.word = 4;
+    w.due = claim;
+    w.data = {9'd0, 1'b0, 24'd0, 10'd0, hdr[24:19], 4'hF, 10'h3FF};
+    hand_q.push_back(w);
+    wait_cycle(claim);
+    host_meets_owner(claim, must_drop, word3, name);
+    wait_serves(u, 2, 2 * 1024, "two frames");
+    free_slot(slot);
+    wait_idle();
+    hw_slot = -1;
+    repeat (100) @(posedge clk);
+  endtask
+
+  // At least must_drops writes of the case dropped, and ordinary writes answered without an error.
+  task automatic host_answers(int drops_before, int must_drops);
+    if (host_drops - drops_before < must_drops) begin
+      fail($sformatf("%0d host writes dropped, expected at least %0d", host_drops - drops_before, must_drops));
+    end
+    if (host_writes_done == 0) fail("no host write answered without an error");
+    $display("host writes: %0d answered without an error, %0d dropped", host_writes_done, host_drops);
+  endtask
+
+  // Lane 1 record 4 and lane 0 record 4 at c = 48, a write-back cycle; at c = 0, the fetch of the record itself, and
+  // at c = 32 and 60; then external cycles, where the bank may take the host write first; then arrivals in other
+  // records, which must leave the waiting write alone.
+  task automatic case_host_arrival();
+    int drops;
+    drops = host_drops;
+    host_arrival_trial(12, 4 * 64 + 48, 1);
+    host_arrival_trial(4, 4 * 64 + 48, 1);
+    host_arrival_trial(12, 3 * 64 + 0, 1);
+    host_arrival_trial(12, 7 * 64 + 32, 1);
+    host_arrival_trial(4, 0 * 64 + 60, 1);
+    host_arrival_trial(12, 4 * 64 + 49, 0);
+    host_arrival_trial(4, 2 * 64 + 50, 0);
+    host_other_trial(12, 13, 4 * 64 + 48);
+    host_other_trial(12, 4, 4 * 64 + 48);
+    host_answers(drops, 5);
+  endtask
+
+  // Lane 0 record 3 at c = 4 and c = 32, lane 1 records 3 and 5 at c = 0 and 60; then external cycles, where the
+  // bank may take the host write first.
+  task automatic case_host_handoff();
+    int drops;
+    drops = host_drops;
+    host_handoff_trial(3, 0 * 64 + 4, 1);
+    host_handoff_trial(3, 1 * 64 + 32, 1);
+    host_handoff_trial(11, 6 * 64 + 0, 1);
+    host_handoff_trial(13, 4 * 64 + 60, 1);
+    host_handoff_trial(3, 0 * 64 + 5, 0);
+    host_handoff_trial(11, 6 * 64 + 2, 0);
+    host_answers(drops, 4);
   endtask
 
   // SCENARIO
@@ -1467,6 +1781,8 @@ module dar_part_cases_tb;
       "reuse": case_reuse();
       "fresh_write": case_fresh_write();
       "carrier_twins": case_carrier_twins();
+      "host_arrival": case_host_arrival();
+      "host_handoff": case_host_handoff();
       default: fail($sformatf("unknown case %s", name));
     endcase
 

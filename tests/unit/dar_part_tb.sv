@@ -24,6 +24,7 @@ module dar_part_tb;
   logic         rec_req_kind = 1'b0;
   logic [6:0]   rec_req_link = '0;
   logic         rec_host_done;
+  logic         rec_host_err;
   logic [63:0]  rec_rd_data;
   logic         rec_rep_valid;
   logic [3:0]   rec_rep_slot;
@@ -54,6 +55,7 @@ module dar_part_tb;
     .rec_req_kind  (rec_req_kind),
     .rec_req_link  (rec_req_link),
     .rec_host_done (rec_host_done),
+    .rec_host_err  (rec_host_err),
     .rec_rd_data   (rec_rd_data),
     .rec_rep_valid (rec_rep_valid),
     .rec_rep_slot  (rec_rep_slot),
@@ -414,6 +416,13 @@ module dar_part_tb;
     rec_wr_valid <= 1'b0;
     rec_rd_valid <= 1'b0;
     rec_req_valid <= 1'b0;
+
+    // Each host access waits for its answer before the next op goes out, so no new owner meets a waiting write
+    // and no write is dropped.
+    if (rst_n && rec_host_err !== 1'b0) begin
+      $display("%0d: rec_host_err %b with rec_host_done %b", cur, rec_host_err, rec_host_done);
+      errors++;
+    end
     if (rec_host_done) begin
       wait_done = 0;
       if (read_open) begin
