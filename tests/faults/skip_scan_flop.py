@@ -30,6 +30,9 @@ def scan_input(text, name):
 # The later flop takes the earlier one's scan input, so the chain skips a flop
 text = netlist.read_text()
 source = scan_input(text, before[2]).group(1)
+# An escaped name ends at white space, so it keeps one before the parenthesis
+if source.startswith("\\"):
+    source += " "
 target = scan_input(text, after[2])
 print(f"{netlist}: {after[2]} shifts from {source.strip()}, past {before[2]}")
 
