@@ -198,6 +198,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "in functional mode test_mode is held low, so each domain's reset is its synchronizer's output and rst_n reaches registers only through the synchronizers' asynchronous resets. The test-mode bypass of each domain's reset is a mux built from gates, so rst_n has a structural path to every register, which test_mode blocks"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode is held high, so rst_n is every domain's reset through the test bypass and also reaches functional D pins through reset terms, which the check searches now that scan_en is free in this mode. The tester holds rst_n inactive while it shifts and captures and changes it only between patterns, and the constraints bound its paths to 20 ns with no hold check"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dar_top.sdc"]
