@@ -322,3 +322,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - release 1.2 at e29e062; ``SIGNOFF PASS`` at both levels with the release bars; idle power 21.98%, not signed off
+   * - ``release_1_3``
+     - both
+     - ``make release`` from a clean clone
+     - +0.273 (top), +1.676 (part)
+     - 0
+     - +0.072 (top), +0.125 (part)
+     - 0
+     - 0
+     - run at ebaa58d; partition ``SIGNOFF PASS``, top ``SIGNOFF FAIL`` on crossings alone (entry added after, crossings then pass alone); idle power 22.14%, not signed off
