@@ -315,7 +315,7 @@ Code  Command         Effect
                       slot is not live
 ====  ==============  =====================================================================
 
-A record write to word 0 also writes the directory entry, and a header rewrite does not. ``CMD`` codes 5 to 7 complete with ``pslverr``. ``STATUS`` follows the slot map two cycles late, and ``SLOT_MAP0..3`` read the map itself.
+A record write to word 0 also writes the directory entry when its partition answers that the word was written, and a header rewrite does not. A dropped write leaves the entry as it was. If an arrival claims the slot between the grant of a word-0 write and its answer, the entry keeps the arrival's header, as the bank does. ``CMD`` codes 5 to 7 complete with ``pslverr``. ``STATUS`` follows the slot map two cycles late, and ``SLOT_MAP0..3`` read the map itself.
 
 The directory entry holds the last header written to the slot (bits 27:0), by an arrival or the host, and bits 61:28 are zero. ``DIR_LO`` and bits 29:0 of ``DIR_HI`` hold the entry as loaded by the last ``DIR_ADDR`` write, and they are undefined until the first one after a core reset. Bits 63:62 are not stored. ``DIR_HI`` reads them from the map when ``DIR_HI`` itself is read, so they can show a later state than the rest of the entry. The directory has a single port, and its writes go first. A directory read waits one cycle for each pending write, an arrival's or the host's, and returns the entry as it stands when the read is served, so a read served in the cycle of a claim returns the entry from before the claim.
 

@@ -178,6 +178,7 @@ module dar_ctrl (
     .det_holdoff   (det_holdoff),
     .arr_select    (arr_select),
     .arr_claim     (claim_ok),
+    .claim_slot    (claim_slot),
     .arr_drop      (arr_valid && !claim_ok),
     .frame_slip    (frame_slip),
     .queue_drop    (queue_drop),

@@ -24,6 +24,7 @@ module dar_regs
 
   // EVENTS
   input  logic              arr_claim,
+  input  logic [5:0]        claim_slot,
   input  logic              arr_drop,
   input  logic              frame_slip,
   input  logic              queue_drop,
@@ -179,7 +180,14 @@ module dar_regs
   assign op_data = {rec_hi, rec_lo};
   assign op_link = cmd_link;
 
-  assign dir_wr = state == S_OP && mode == M_WRITE && op_grant && rec_word == 3'd0;
+  // A word-0 write reaches the directory once its partition answers that it landed, unless an arrival claimed the
+  // slot since the grant: the bank then ends with the arrival's header, which the claim writes to the directory.
+  logic op_claimed;                          // claimed between the grant and the answer
+  logic claim_now;
+
+  assign claim_now = arr_claim && claim_slot == op_slot;
+  assign dir_wr = state == S_WAIT && mode == M_WRITE && rec_word == 3'd0 && host_done[target] && !host_err[target]
+                  && !op_claimed && !claim_now;
   assign dir_wr_slot = op_slot;
   assign dir_wr_data = rec_lo[27:0];
   assign dir_rd = state == S_DIR_READ;
@@ -327,6 +335,16 @@ module dar_regs
           state <= S_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_claimed <= 1'b0;
+    end else if (state == S_OP && op_grant || state == S_WAIT) begin
+      op_claimed <= op_claimed || claim_now;
+    end else begin
+      op_claimed <= 1'b0;
     end
   end
 
