@@ -258,6 +258,12 @@ patch = "tests/faults/host_err_pslverr.patch"
 command = "make unit-ctrl"
 says = "record write answered with rec_host_err: pslverr 0, expected 1"
 
+[[fault]]
+name = "dropped_word0_write_in_directory"
+patch = "tests/faults/dir_write_at_grant.patch"
+command = "make unit-ctrl"
+says = "directory entry after a dropped word-0 write"
+
 # The top's half of scan-check, which takes about five minutes.
 [[fault]]
 name = "top_scan_flop_skipped"

@@ -560,6 +560,67 @@ module dar_ctrl_tb;
     rd_check(R_REC_HI, 32'hC0DE_0143, "read after a dropped write, data high");
   endtask
 
+  function automatic int lowest_free();
+    for (int i = 0; i < 64; i++) begin
+      if (map_state(i) == SLOT_FREE) return i;
+    end
+    return -1;
+  endfunction
+
+  // A word-0 write that its partition answers with rec_host_err leaves the directory entry as it was. A word-0 write
+  // to the lowest free slot is held in its partition after the grant while an arrival claims that slot, at offsets
+  // around the answer, and the entry must end with the arrival's header every time.
+  task automatic test_dropped_write_directory();
+    logic [31:0] rdata;
+    int slot;
+    int part;
+    int sent;
+    wr(R_REC_ADDR, 32'h0000_0014);
+    wr(R_REC_LO, 32'h0777_1977);
+    drop_next[1] = 1'b1;
+    wr(R_REC_CTRL, 32'd1, 1'b1);
+    wr(R_DIR_ADDR, 32'd20);
+    rd_check(R_DIR_LO, 32'h0ABC_DEF1, "directory entry after a dropped word-0 write");
+    wr(R_REC_LO, 32'h0123_4567);
+    wr(R_REC_CTRL, 32'd1);
+    wr(R_DIR_ADDR, 32'd20);
+    rd_check(R_DIR_LO, 32'h0123_4567, "directory entry after a word-0 write that landed");
+    for (int offset = 0; offset < 8; offset++) begin
+      slot = lowest_free();
+      part = slot / 16;
+      wr(R_REC_ADDR, 32'(slot));
+      wr(R_REC_LO, 32'h0C71_9000 | 32'(offset));
+      hold_done[part] = 1'b1;
+      mark = cycle;
+      arr_header = 28'h0030000 | 28'(offset);
+      fork
+        apb(1'b1, R_REC_CTRL, 32'd1, rdata, err, waits);
+        begin
+          sent = 0;
+          while (count_writes(mark, WR_HOST) == 0 && sent < 200) begin
+            clocks(1);
+            sent++;
+          end
+          clocks(2);
+          hold_done[part] = 1'b0;
+          clocks(offset);
+          arr_drive = 1'b1;
+          @(posedge clk) #1;
+          arr_drive = 1'b0;
+        end
+      join
+      check(err === 1'b0, $sformatf("held word-0 write at offset %0d: pslverr %b", offset, err));
+      clocks(4);
+      check(map_state(slot) == SLOT_LIVE, $sformatf("arrival claims slot %0d at offset %0d", slot, offset));
+      wr(R_DIR_ADDR, 32'(slot));
+      rd_check(R_DIR_LO, {4'd0, 3'd2, 6'(slot), 19'h30000 | 19'(offset)},
+               $sformatf("directory entry of slot %0d after a claim %0d cycles after the answer was released",
+                         slot, offset));
+      wr(R_CMD, 32'(slot << 8) | 32'h2);
+      clocks(4);
+    end
+  endtask
+
   // Claims slot 2, the lowest free slot, for a new user, and waits until it is live.
   task automatic claim_slot_2();
     @(posedge clk) #1;
@@ -828,6 +889,7 @@ module dar_ctrl_tb;
     test_handoff();
     test_record_access();
     test_record_write_dropped();
+    test_dropped_write_directory();
     test_stale_reports();
     test_full_map();
     test_handoff_burst();
