@@ -10,31 +10,11 @@ source flow/dar_top/pin_repair.tcl
 # 0.7 ns later than the estimates did. Each round extracts the routed
 # design, scales the result to that corner, and sizes up every small buffer
 # or inverter on a path under the target slack and every driver over its
-# capacitance limit, then routes the touched nets again.
-proc larger_master {master} {
-    if {![regexp {^(sg13g2_(buf|inv))_(1|2)$} [$master getName] match base]} {
-        return ""
-    }
-    return [[ord::get_db] findMaster ${base}_4]
-}
-
+# capacitance limit, puts a buffer after any other slow driver on such a
+# path, then routes the touched nets again.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     read_scaled_parasitics 8_eco slow
-    set resized {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-                          -slack_max $eco_setup_target -sort_by_slack -scenes slow] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [catch {get_property $pin instance} cell]} continue
-            set inst [$block findInst [get_full_name $cell]]
-            if {$inst eq "NULL"} continue
-            set master [larger_master [$inst getMaster]]
-            if {$master ne "" && [lsearch -exact $resized $inst] < 0} {
-                $inst swapMaster $master
-                lappend resized $inst
-            }
-        }
-    }
+    set resized [speed_up_paths $eco_setup_target $eco_slew_limit eco$round]
     set limits_file $reports_dir/8_eco_limits_$round.rpt
     report_check_types -max_capacitance -violators > $limits_file
     set handle [open $limits_file]
@@ -49,11 +29,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     close $handle
-    puts "eco: round $round sized up [llength $resized] drivers"
+    puts "eco: round $round changed [llength $resized] drivers"
     if {![llength $resized]} {
         break
     }
 
+    connect_supplies
     route_changes $resized $reports_dir/8_eco_drc.rpt
 }
 

@@ -1,4 +1,4 @@
-set previous_stage 8_hold
+set previous_stage 8_setup
 set clock_tree_built 1
 set parasitics_extracted 1
 source flow/dar_top/load.tcl

@@ -102,6 +102,47 @@ proc pad_hold_ends {pin_slack margin port_margin tag} {
     return [list $cells $refused]
 }
 
+# SETUP ON ROUTED WIRES
+# On every path under the target slack at the slow corner, small buffers and
+# inverters are sized up, and any other driver whose output slews slower
+# than the limit gets a buffer after it. Returns the cells changed or put in.
+proc larger_master {master} {
+    if {![regexp {^(sg13g2_(buf|inv))_(1|2)$} [$master getName] match base]} {
+        return ""
+    }
+    return [[ord::get_db] findMaster ${base}_4]
+}
+
+proc speed_up_paths {target slew_limit tag} {
+    global block dbu wire_buffer_master
+    set changed {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                          -slack_max $target -sort_by_slack -scenes slow] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [catch {get_property $pin instance} cell]} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [lsearch -exact $changed $inst] >= 0} continue
+            set master [larger_master [$inst getMaster]]
+            if {$master ne ""} {
+                $inst swapMaster $master
+                lappend changed $inst
+            } elseif {[get_property $pin slew_max] > $slew_limit} {
+                set net [get_full_name [get_nets -of_objects $pin]]
+                lassign [[$block findITerm [get_full_name $pin]] getAvgXY] found x y
+                if {!$found} {
+                    set box [$inst getBBox]
+                    lassign [list 1 [$box xMin] [$box yMin]] found x y
+                }
+                set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                lappend changed $inst [insert_buffer -net $net -buffer_cell $wire_buffer_master -location $location \
+                    -buffer_name ${tag}_wire -net_name ${tag}_wire]
+            }
+        }
+    }
+    return $changed
+}
+
 # ROUTING AFTER AN ECO
 # Legalizes the changed cells and routes again every net of a cell that is
 # new, changed or moved by the legalizer.

@@ -188,6 +188,8 @@ set pclk_test_delay   sg13g2_dlygate4sd3_1  ;# about 0.55 ns at the slow corner
 set eco_setup_target  0.3               ;# slack at the slow corner with maximum RC, which reads up to 0.2 ns above sign-off
 set eco_rounds        3
 set eco_hold_margin   0.1               ;# shift mode on extracted wires, which read up to 0.04 ns above sign-off
+set eco_slew_limit    0.8               ;# ns at a driver on such a path, above which it gets a buffer
+set wire_buffer_master sg13g2_buf_4
 
 # GLOBAL ROUTE
 # The spine uses about 4% of the routing resource, and the demand gathers in

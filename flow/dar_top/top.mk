@@ -11,7 +11,7 @@ TOP_PART_LEF ?= $(TOP_PART_VIEWS)/dar_part.lef
 TOP_PART_LIBS ?= $(TOP_PART_VIEWS)/dar_part_slow.lib $(TOP_PART_VIEWS)/dar_part_typ.lib $(TOP_PART_VIEWS)/dar_part_fast.lib
 TOP_PART_GDS ?= build/dar_part/final.gds
 TOP_THREADS ?= 8
-TOP_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_cts 6_global_route 7_shift 8_route 8_eco 8_hold 9_final
+TOP_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_cts 6_global_route 7_shift 8_route 8_eco 8_hold 8_setup 9_final
 TOP_COMMON := flow/corners.tcl flow/dar_top/settings.tcl flow/dar_top/load.tcl constraints/dar_top.sdc constraints/clock_io.tcl \
     $(TOP_PART_LEF) $(TOP_PART_LIBS)
 # The idle test's activity, simulated on the RTL, which placement and the
@@ -22,6 +22,7 @@ TOP_SCRIPTS_6_global_route := flow/dar_top/pin_repair.tcl $(TOP_POWER_TEST) $(PN
 TOP_SCRIPTS_7_shift := flow/dar_top/pin_repair.tcl
 TOP_SCRIPTS_8_eco := flow/dar_top/pin_repair.tcl
 TOP_SCRIPTS_8_hold := flow/dar_top/pin_repair.tcl
+TOP_SCRIPTS_8_setup := flow/dar_top/pin_repair.tcl
 PYTHON_EXE ?= python3
 
 TOP_ENV = RESULTS_DIR=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) PART_LEF=$(TOP_PART_LEF) PART_LIBS="$(TOP_PART_LIBS)" \
@@ -53,7 +54,7 @@ endef
 
 TOP_INPUTS := $(TOP_NETLIST)__flow/dar_top/pad_order.csv \
     $(patsubst %,$(TOP_RESULTS)/%.odb,$(filter-out 9_final,$(TOP_STAGES)))
-$(foreach index,1 2 3 4 5 6 7 8 9 10 11,$(eval $(call top_stage,$(word $(index),$(TOP_STAGES)),$(subst __, ,$(word $(index),$(TOP_INPUTS))))))
+$(foreach index,1 2 3 4 5 6 7 8 9 10 11 12,$(eval $(call top_stage,$(word $(index),$(TOP_STAGES)),$(subst __, ,$(word $(index),$(TOP_INPUTS))))))
 
 $(TOP_RESULTS)/%.odb: private PNR_THREADS = $(TOP_THREADS)
 
