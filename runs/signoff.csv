@@ -21,16 +21,16 @@ dar_top,bench_cycles,25140
 dar_top,bench_full_rate_users,64
 dar_top,bench_idle_end_ns,55642
 dar_top,bench_idle_start_ns,15644
-dar_top,cell_area_um2,591554
+dar_top,cell_area_um2,586525
 dar_top,core_area_um2,2.4559e+07
 dar_top,die_area_um2,3.33627e+07
-dar_top,excepted_endpoints,13858
+dar_top,excepted_endpoints,13864
 dar_top,exceptions,17
-dar_top,hold_slack_ns,0.072207
+dar_top,hold_slack_ns,0.083826
 dar_top,max_delays_ns,29.7656
 dar_top,period_ns,9.76562
-dar_top,power_mw,119.785
-dar_top,setup_slack_ns,0.272737
-dar_top,synth_cells,21988
-dar_top,timed_endpoints,26248
-dar_top,wire_length_um,6.72714e+06
+dar_top,power_mw,119.486
+dar_top,setup_slack_ns,0.480386
+dar_top,synth_cells,22070
+dar_top,timed_endpoints,26255
+dar_top,wire_length_um,6.55809e+06
