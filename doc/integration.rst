@@ -3,7 +3,7 @@ Integration notes
 
 The IHP die ``dar_top`` replaces the sky130 part on the existing return-link card. It keeps the sky130 part's pad order, pin sides, clocks, reset behaviour, registers and scan access, so the card changes only its core regulator. These notes give what chip and board integration need to place and use the die. Ports, registers and behaviour are specified in the interface document (Interface and behaviour), and every pad position in the pad order document (Pad order).
 
-Figures in these notes are from the run of release 1.3, one ``make release`` from a clean clone at commit ebaa58d (Release 1.3, in ``runs/``).
+Figures in these notes are from the run of release 1.4, one ``make release`` from a clean clone at commit d1a6e79 (Release 1.4, in ``runs/``).
 
 Supplies
 --------
@@ -24,10 +24,10 @@ Core power at the typical corner, from the activity of the sign-off testbench on
 ===================================  =========  =========
 Group                                Idle mW    64 users mW
 ===================================  =========  =========
-Standard cells                       16.56      74.80
+Standard cells                       16.32      74.56
 SRAM macros                          16.41      63.63
-I/O cells (switching into 10 pF)     7.25       27.52
-Total                                40.22      165.95
+I/O cells (switching into 10 pF)     7.26       27.52
+Total                                39.98      165.71
 ===================================  =========  =========
 
 Idle is the input streaming, the detector running and no users. The regulator sees the standard cells and the SRAMs, about 115 mA with 64 users at 1.20 V. The static IR drop on the die is 1.163% on ``vdd`` and 0.798% on ``vss`` of 1.2 V, top and partition together, against a limit of 3% per rail.
@@ -106,10 +106,10 @@ Chain    Scan in            Partition chain         Scan out           Flops
 =======  =================  ======================  =================  =====
 0        ``smp_data[0]``    ``u_part0``, chain 0    ``sym_data[0]``    3,267
 1        ``smp_data[1]``    ``u_part0``, chain 1    ``sym_data[1]``    3,274
-2        ``smp_data[2]``    ``u_part1``, chain 0    ``sym_data[2]``    3,274
-3        ``smp_data[3]``    ``u_part1``, chain 1    ``sym_data[3]``    3,274
+2        ``smp_data[2]``    ``u_part1``, chain 0    ``sym_data[2]``    3,275
+3        ``smp_data[3]``    ``u_part1``, chain 1    ``sym_data[3]``    3,273
 4        ``smp_data[4]``    ``u_part2``, chain 0    ``sym_data[4]``    3,275
-5        ``smp_data[5]``    ``u_part2``, chain 1    ``sym_data[5]``    3,273
+5        ``smp_data[5]``    ``u_part2``, chain 1    ``sym_data[5]``    3,274
 6        ``smp_data[6]``    ``u_part3``, chain 0    ``sym_data[6]``    3,275
 7        ``smp_data[7]``    ``u_part3``, chain 1    ``sym_data[7]``    3,273
 =======  =================  ======================  =================  =====
@@ -135,4 +135,4 @@ Each side of the boundary gets 20% of the ``clk`` period (1.95 ns) for its own p
 Open items
 ----------
 
-* Idle standard-cell power is 22.14% of the 64-user workload's (16.56 mW against 74.80 mW) against a limit of 18%. It is the only limit the design misses. The top's clock tree, the detector and the sample broadcast are what idle still spends (Idle power, third round, in ``runs/``).
+* Idle standard-cell power is 21.89% of the 64-user workload's (16.32 mW against 74.56 mW) against a limit of 18%. It is the only limit the design misses. The top's clock tree, the detector and the sample broadcast are what idle still spends (Idle power, third round, in ``runs/``).

@@ -331,3 +331,12 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - run at ebaa58d; partition ``SIGNOFF PASS``, top ``SIGNOFF FAIL`` on crossings alone (entry added after, crossings then pass alone); idle power 22.14%, not signed off
+   * - ``release_1_4``
+     - both
+     - ``make release`` from a clean clone
+     - +0.480 (top), +1.676 (part)
+     - 0
+     - +0.084 (top), +0.125 (part)
+     - 0
+     - 0
+     - release 1.4 at d1a6e79; ``SIGNOFF PASS`` at both levels with the release bars; idle power 21.89%, not signed off
