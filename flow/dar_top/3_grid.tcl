@@ -58,7 +58,8 @@ foreach shield $shields {
 # PAD STUBS
 # On the north and south sides each core supply pad gets a stub across the
 # gap to its ring: VDD on TopMetal2 from the pad's own TopMetal2 pin to the
-# outer ring, VSS on TopMetal1 from the pad's inner rail, under the VDD ring,
+# outer ring, in fingers no wider than the kit's limit for metal without
+# slits, and VSS on TopMetal1 from the pad's inner rail, under the VDD ring,
 # to the inner ring with a via there. A stub keeps clear of the core's
 # TopMetal1 straps that end at the ring.
 set ring_via [$block findVia $ring_via_name]
@@ -68,6 +69,8 @@ if {$ring_via eq "NULL"} {
 set core [$block getCoreArea]
 set stub_width [expr {round($ring_width * $dbu)}]
 set clearance [expr {round($stub_clearance * $dbu)}]
+set finger_width [expr {round($stub_finger_width * $dbu)}]
+set finger_gap [expr {round($stub_finger_gap * $dbu)}]
 set top_metal2 [[$block getTech] findLayer TopMetal2]
 
 proc ring_wire {block net_name layer side} {
@@ -141,9 +144,21 @@ foreach inst [$block getInsts] {
     }
     lassign [ring_wire $block VDD $top_metal2 $side] ring_low ring_high
     if {$side eq "north"} {
-      odb::dbSBox_create $swire $top_metal2 [$pin_box xMin] $ring_low [$pin_box xMax] [$pin_box yMax] STRIPE
+      set y_low $ring_low
+      set y_high [$pin_box yMax]
     } else {
-      odb::dbSBox_create $swire $top_metal2 [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] $ring_high STRIPE
+      set y_low [$pin_box yMin]
+      set y_high $ring_high
+    }
+    # The pin is wider than the kit's limit for metal without slits, so the
+    # stub is drawn as fingers across the pin's width.
+    set width [expr {[$pin_box xMax] - [$pin_box xMin]}]
+    set count [expr {int(ceil(double($width + $finger_gap) / ($finger_width + $finger_gap)))}]
+    set finger [expr {($width - ($count - 1) * $finger_gap) / $count / 10 * 10}]
+    for {set i 0} {$i < $count} {incr i} {
+      set x_low [expr {[$pin_box xMin] + $i * ($finger + $finger_gap)}]
+      set x_high [expr {$i == $count - 1 ? [$pin_box xMax] : $x_low + $finger}]
+      odb::dbSBox_create $swire $top_metal2 $x_low $y_low $x_high $y_high STRIPE
     }
   } else {
     set rail_box ""

@@ -119,6 +119,8 @@ set sram_strap_width 2.2
 set sram_strap_pitch 15.0
 set ring_via_name via6_7_10000_10000_5_5_1960_1960   ;# pdngen's, ring width on both layers
 set stub_clearance 5.0                  ;# um, VSS stub to other TopMetal1 and the pad's edge
+set stub_finger_width 20.0              ;# um, widest VDD stub finger (kit: 30 um without slits)
+set stub_finger_gap 6.0                 ;# um, between fingers (kit: 5 um beside wide metal)
 
 # PLACE
 # Where each module belongs: name, instance patterns and x range in um (the
