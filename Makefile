@@ -49,7 +49,7 @@ ci: bench unit-part unit-part-cases unit-detect unit-detect-lockstep unit-ctrl u
 # sign-off runs plant faults in copies of their results. Each step runs even
 # when an earlier check fails, and the target fails at the end if any did.
 OWN_CHECKS := compare unit-part unit-part-cases unit-part-netlist unit-detect unit-detect-lockstep reset-check reset-check-netlist scan-check flat-timing \
-    power-check power-other-idle ir-check pad-order-check part-floorplan-check
+    power-check power-other-idle ir-check pad-order-check part-floorplan-check top-supply-drc
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. A release run cannot write the record.
@@ -125,6 +125,31 @@ top-drc-markers:
 	done
 
 .PHONY: top-drc-markers
+
+# EXTRA RULES AROUND THE CORE SUPPLY PADS
+# A release run of the top leaves the kit's extra rules out. Its extra deck
+# runs here, flat, on squares of 400 um around each core supply pad, which
+# hold the pad's stub to the ring, cut from the merged and filled GDS. A
+# marker counts unless the kit's cells make it alone, as placed
+# (scripts/drc_tiles.py). The planted run adds a square of TopMetal2 over the
+# kit's width limit for metal without slits in the first square, and must
+# find it (status 3). The sign-off's DRC outside a release checks the whole
+# die with the extra rules.
+SUPPLY_DRC_RUNS := extra:0: extra-planted:3:--plant,--areas,1
+
+top-supply-drc:
+	mkdir -p build/supply_drc
+	for run in $(SUPPLY_DRC_RUNS); do \
+	    name=$$(echo $$run | cut -d: -f1); expected=$$(echo $$run | cut -d: -f2); \
+	    options=$$(echo $$run | cut -d: -f3 | tr , ' '); \
+	    $(PYTHON) scripts/drc_tiles.py --gds build/dar_top/final_fill.gds --top dar_top --deck extra \
+	        --around build/dar_top/final.def --masters sg13g2_IOPadVdd sg13g2_IOPadVss --reach 200 --tile 400 \
+	        --jobs 6 --threads 1 $$options --work build/supply_drc/$$name > build/supply_drc/$$name.txt; \
+	    status=$$?; echo "$$name: status $$status, expected $$expected"; tail -n 3 build/supply_drc/$$name.txt; \
+	    [ $$status = $$expected ] || exit 1; \
+	done
+
+.PHONY: top-supply-drc
 
 # DOCUMENT PICTURES
 # The layout pictures in doc/images are the flows' own, scaled down.

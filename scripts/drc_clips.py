@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import re
 import subprocess
 import sys
 from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
-import klayout.rdb as rdb
+
+import lyrdb_markers
 
 METAL2 = (10, 0)
 SNAP_UM = 0.005
@@ -19,32 +19,11 @@ def fail(message):
     sys.exit(2)
 
 
-def marker_box(value):
-    if value.is_edge_pair():
-        return value.edge_pair().bbox()
-    if value.is_box():
-        return value.box()
-    if value.is_polygon():
-        return value.polygon().bbox()
-    if value.is_edge():
-        return value.edge().bbox()
-    return None
-
-
 def read_markers(report, rules=".*"):
-    found = rdb.ReportDatabase("")
-    found.load(str(report))
-    markers = []
-    for item in found.each_item():
-        rule = found.category_by_id(item.category_id()).name()
-        if not re.fullmatch(rules, rule):
-            continue
-        for value in item.each_value():
-            box = marker_box(value)
-            if box is None:
-                fail(f"{report}: marker of {rule} without a shape")
-            markers.append((rule, box))
-    return markers
+    try:
+        return lyrdb_markers.read_markers(report, rules)
+    except ValueError as error:
+        fail(str(error))
 
 
 def snapped(value):
