@@ -9,11 +9,11 @@ def = "build/dar_top/final.def"
 gds = "build/dar_top/final_fill.gds"
 
 # DECKS
-# The die holds far more than 10,000 cells on 33 mm2, so the main rules run
-# as at a release, and the extra rules, which would take hours here, are
-# left out.
+# The kit's extra rules run as well as the main ones, though on a die of
+# 33 mm2 they take hours. A release run of over 10,000 cells leaves them out
+# whatever this says.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # CORNERS
 [[corner]]
