@@ -340,3 +340,21 @@ One row per run that decided something. Timing is at the slow corner (1.08 V, 12
      - 0
      - 0
      - release 1.4 at d1a6e79; ``SIGNOFF PASS`` at both levels with the release bars; idle power 21.89%, not signed off
+   * - ``top_extra_rules``
+     - top
+     - DRC on squares
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 counted
+     - the kit's extra deck: one ``Slt.c.TM2`` at each of five VDD stubs before the fingers, none after; whole-die run with the extra rules without a verdict
+   * - ``release_1_5``
+     - both
+     - ``make release`` from a clean clone
+     - +0.480 (top), +1.676 (part)
+     - 0
+     - +0.084 (top), +0.125 (part)
+     - 0
+     - 0
+     - release 1.5 at 68fe585; ``SIGNOFF PASS`` at both levels with the release bars; idle power 21.89%, not signed off

@@ -9,9 +9,10 @@ def = "build/dar_top/final.def"
 gds = "build/dar_top/final_fill.gds"
 
 # DECKS
-# The kit's extra rules run as well as the main ones, though on a die of
-# 33 mm2 they take hours. A release run of over 10,000 cells leaves them out
-# whatever this says.
+# The kit's extra rules run as well as the main ones. On this die they take
+# well over an hour and up to 15 GB for each of their six KLayout runs, so
+# the run needs the machine to itself. A release run of over 10,000 cells
+# leaves them out whatever this says.
 [decks]
 extra_rules = true
 
