@@ -36,7 +36,7 @@ Sign-off with the extra rules
 
 The top's sign-off configuration now runs the extra rules outside a release (``decks.extra_rules = true``). The partition's sign-off already ran them outside a release: ``signoff run signoff/dar_part.toml --only drc`` on the partition of this build passed with the extra rules (3 of 3 items, 1,052 s).
 
-The first ``signoff run signoff/dar_top.toml --only drc`` with the extra rules, on the build of commit a1e70d3 (the new stubs), did not end with a verdict: it gave ``ERROR drc`` after 6,912 s, "klayout exited with -9" in one of its six parts of the extra deck. The kernel's log shows five KLayout processes of the run killed for memory (10.8 to 15.4 GB each) while the release run and the own check above shared the machine's 47 GB. Its density and well checks passed; the main rules were not judged. A second run on the build of commit 68fe585, with nothing else running, was started at 11:36 and had not ended when this record was written, so the extra rules over the whole top have no verdict yet.
+The first ``signoff run signoff/dar_top.toml --only drc`` with the extra rules, on the build of commit a1e70d3 (the new stubs), did not end with a verdict: it gave ``ERROR drc`` after 6,912 s, "klayout exited with -9" in one of its six parts of the extra deck. The kernel's log shows five KLayout processes of the run killed for memory (10.8 to 15.4 GB each) while the release run and the own check above shared the machine's 47 GB. Its density and well checks passed; the main rules were not judged. A second run on the build of commit 68fe585, with nothing else running, started at 11:36. By 12:17 the kernel had killed two of its KLayout processes for memory (11.1 and 19.2 GB), with three others still holding 3 to 11 GB, and the run was stopped at 12:25 without a verdict. The sign-off command runs the six parts of the extra deck side by side, with no setting for fewer, and on this die they need more than the machine's 47 GB, so the extra rules over the whole top have no verdict. The item stays open in ``signoff/pending`` (``extra-drc-top``).
 
 Not checked
 -----------

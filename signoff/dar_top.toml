@@ -10,8 +10,8 @@ gds = "build/dar_top/final_fill.gds"
 
 # DECKS
 # The kit's extra rules run as well as the main ones. On this die they take
-# well over an hour and up to 15 GB for each of their six KLayout runs, so
-# the run needs the machine to itself. A release run of over 10,000 cells
+# well over an hour, and their six KLayout runs side by side took more than
+# the 47 GB of the machine they were tried on, even alone. A release run of over 10,000 cells
 # leaves them out whatever this says.
 [decks]
 extra_rules = true
